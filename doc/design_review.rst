@@ -1,0 +1,162 @@
+===========================================
+addax_ldpc design review
+===========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. Rows S1 to S4 come
+from a second review of the plan. Section 2 gives the state of each covering
+test or run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Write stages timed from each layer's own degree: a degree-3 layer
+       (row block 0, quarter 0, j = 0) after a degree-6 layer (row block 2,
+       quarter 3, j = 7) writes in cycles 14 to 16 while the earlier layer
+       writes in 11 to 16, double-booking the posterior write port, the
+       adders and the write rotator.
+     - critical
+     - Writes of consecutive layers never overlap: a layer is held before its
+       first read until its writes follow the previous layer's (schedule
+       table, rules c and d of the specification, section 6.2).
+     - schedule check in the model; RTL assertion of one write per port per
+       cycle; bit-exact comparison on every bench frame
+   * - R2
+     - Only the hazardous read held: layer row block 2, quarter 0, j = 0
+       reads word 128 at edge 5 while the previous layer writes it at 15, so
+       its accumulation misses the fixed W0 and all 16 checks lose edge 5.
+     - major
+     - A layer is held as a whole before its first read until every word
+       that it reads was written at least one cycle before (rule e).
+     - RTL scoreboard assertion that every read follows the last write of its
+       word; bit-exact comparison with the model
+   * - R3
+     - A depth-1 flip against the restored value: a punctured candidate
+       restores as 0, or a corrected variable restores with the channel sign,
+       so the flip writes the root's own decision and tests nothing.
+     - major
+     - Each candidate keeps its hard decision, and the flip writes the
+       saturated value of the opposite sign whatever is restored.
+     - bench run search with a frame whose first candidate is punctured and
+       one whose candidate's channel sign differs from its root decision
+   * - R4
+     - An exhausted search unloads the last hypothesis, since the first
+       restore overwrote the root posteriors.
+     - major
+     - The root decisions are saved to channel-buffer words 410 to 441 before
+       the first restore and unloaded from there; the status marks a failure.
+     - bench run exhausted, against the model's root decisions
+   * - R5
+     - A core reset during beat 100 leaves 156 beats before llr_last; the
+       short frame fails, runs the full search for about eight frame times and
+       holds the input off. Counting to 256 instead misaligns later frames.
+     - major
+     - A frame ends at llr_last. A frame of another length is malformed, gives
+       only a status word and never enters the search. Beats past the 256th
+       are dropped up to llr_last.
+     - bench runs malformed and reset_core (status word, timing and
+       alignment of the next frame)
+   * - R6
+     - A cfg reset 0.4 ns before the core samples the held address and data:
+       reset held registers change inside the setup window, and the write
+       lands in the wrong register with mixed data.
+     - major
+     - Only request, acknowledge and synchronizer levels are reset. The held
+       address and data and the core read data have no reset and load only at
+       the start of a transfer or at the access.
+     - bench runs reset_core, reset_cfg and reset_both with the reset in each
+       cycle of a transfer; no other register may change
+   * - R7
+     - A functional port budget that binds in the shift mode would give the
+       register port 32 ns against a 40 ns period.
+     - none
+     - The locked limits give every budget its modes, and the shift mode has
+       16 ns for every port. No change.
+     - sdc check of the full sign-off in the shift mode
+   * - R8
+     - 60 um channels made of two 30 um halos leave no rows beside the macros:
+       read registers 171 to 560 um from the dout pins load them with 27 to
+       85 fF against a 27.6 fF limit.
+     - critical
+     - Every face with used pins opens onto rows; read registers stand within
+       about 100 um of their dout pins.
+     - electrical check of the full sign-off; dout-to-register distances
+       recorded at the trial placement
+   * - R9
+     - A macro turned 90 degrees has its met4 supply stripes parallel to the
+       met5 straps, which land on them only by chance, so the macro floats.
+     - critical
+     - No macro is turned; the met5 straps cross every macro's upright
+       supply stripes.
+     - the CI flow's unconnected-supply check; grid and macros checks of the
+       full sign-off
+   * - R10
+     - One 476 x 203 um gap held the loader, search, candidates and snapshot
+       packing (about 6,700 cells) at 77 to 87% after taps, tree and repair.
+     - major
+     - The west centre band (760 um wide) takes those units.
+     - placement density by region at the trial placement, in runs/
+   * - R11
+     - A stream-order channel buffer spreads one posterior word over 26
+       channel words, so each load had to stage whole quarters.
+     - minor
+     - The input unit transposes each quarter once and writes the channel
+       buffer in posterior-word order, five LLRs a word.
+     - the model's check of the buffer map; the workload run's frame_cycles
+   * - S1
+     - A frame or hypothesis that reaches a codeword in its last permitted
+       iteration has a sign change in it, so the iteration is not proven; the
+       syndrome pass counts zero, no candidates follow, and a correct frame
+       is reported as failed.
+     - major
+     - Whenever a syndrome pass counts zero, the CRC is checked and a match
+       accepts, before pruning or candidate selection. The pass also runs
+       after the root's last iteration with the search disabled.
+     - bench run convergence with the case case1_root, chosen by the model
+   * - S2
+     - dec_ready registered at its pin reaches the output registers one cycle
+       late, so the block cannot know whether the beat on the port was taken
+       and either repeats or loses beats when dec_ready changes.
+     - major
+     - dec_ready drives the load enable of the dec_* output registers
+       directly, within the 6.9 ns that its budget leaves, with a skid buffer
+       behind them.
+     - bench run backpressure with random dec_ready; the east-port timing of
+       the full sign-off
+   * - S3
+     - With the core_clk pin in the south-east corner the clock travels about
+       3.6 mm to the llr_ready flop, and the latency was counted against the
+       4.23 ns that the llr_ready budget leaves.
+     - minor
+     - Port budgets count from the mean clock arrival at the registers, so
+       latency from the pin is not charged to them; the port registers'
+       skew against that mean is held by the clocks check. The core_clk pin
+       stands on the south edge beside the lane region.
+     - llr_ready path timed at the trial placement (runs/); clocks and
+       port-skew checks of the full sign-off
+   * - S4
+     - An 8-cycle core reset just after the core raised its acknowledge lets
+       the core side restart with the request still high and reload the read
+       data while the cfg side captures it.
+     - major
+     - Each reset has a minimum low time of 320 ns (four cfg_clk periods), so
+       a cfg side that saw the acknowledge captures and lowers its request
+       before the core side leaves reset.
+     - bench runs reset_core and reset_both at the minimum length, in each
+       cycle of a transfer
+
+2 State of the covering tests
+=============================
+
+.. include:: design_review_state.rst
