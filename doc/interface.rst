@@ -79,9 +79,10 @@ word keeps its place in the output order.
 
 The block holds two channel buffers. One fills from the stream while the
 other is decoded. llr_ready stays low while both are full, so a frame that
-arrives during a long search waits at the port. A frame is accepted into the
-buffer as it arrives, and llr_ready also falls for a few cycles after every
-16 beats while the block writes one quarter into the buffer.
+arrives during a long search waits at the port. A frame is written into the
+buffer as it arrives. llr_ready also falls for about 25 cycles after every 16
+beats, while the block writes one quarter into the buffer, and after
+llr_last until the buffer is closed. A full-rate frame takes about 640 cycles.
 
 3 Output stream
 ===============
@@ -171,7 +172,8 @@ Index  Name             Access Reset        Content
 ====== ================ ====== ============ ====================================
 
 The counters count at the transfer of the status beat on the output port,
-except FRAMES_RECEIVED, which counts when the beat with llr_last is accepted.
+except FRAMES_RECEIVED, which counts one cycle after the beat with llr_last is
+accepted.
 They wrap at 2^32.
 
 5 Requests that meet
@@ -217,9 +219,12 @@ core_rst_n  Every core_clk register returns to its reset value. Both channel
             and LAST_STATUS return to their reset values, and the sequence
             number restarts at 0. Beats of a frame that continues after the
             reset form a malformed frame at its llr_last. A register access
-            that the cfg side has started is performed once the reset ends, so
-            a read returns reset values and a write lands. The cfg side is
-            otherwise unaffected.
+            that the core side has not yet performed is performed once the
+            reset ends, so a read returns reset values and a write lands. An
+            access that the core side performed less than about three cfg_clk
+            periods before the reset can still complete on the cfg side with
+            the value read before the reset, and a write made then is cleared
+            by the reset. The cfg side is otherwise unaffected.
 cfg_rst_n   The cfg side returns to idle: cfg_ack falls, the request level
             falls and cfg_rdata reads zero. An access that the core side has
             already performed stands. The controller repeats an access that it
@@ -246,8 +251,11 @@ core_clk periods, with both clocks running. That length covers the following.
 * The reset synchronizers need two edges of their clock to release.
 
 No port accepts a transfer while the logic behind it is in reset: llr_ready
-and dec_valid are low while core_clk logic is in reset, and cfg_ack stays low
-while either side is in reset. The first access after a reset ends is served
+and dec_valid are low while core_clk logic is in reset, and cfg_ack is low
+while the cfg side is in reset. During a core reset cfg_ack can rise only to
+complete an access that the core side made before the reset, and only within
+240 ns of the reset's start; no access is made while the core side is in
+reset. The first access after a reset ends is served
 normally: a beat offered in the first cycle after llr_ready rises is taken, and
 a register request raised in the first cfg_clk cycle after cfg_rst_n's
 synchronizer releases is performed.

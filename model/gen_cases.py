@@ -142,6 +142,8 @@ CASES = {
     ]),
     "search2": (control_word(4, 1, 1), [
         (40008, 2.5, ["depth2"], "good"),
+        (50056, 2.25, ["depth2"], "good"),
+        (51354, 2.25, ["depth3"], "good"),
     ]),
     "search3": (control_word(5, 1, 1), [
         (30113, 2.0, ["depth3"], "good"),

@@ -57,9 +57,9 @@ module candidate_select (
   logic       scan_candidate;
   logic       pipeline_busy;
 
-  logic       s1_valid;
-  logic       s2_valid;
-  logic       s3_valid;
+  logic       stage1_valid;
+  logic       stage2_valid;
+  logic       stage3_valid;
   logic       read_valid1;
   logic       read_valid2;
   logic       insert_valid;
@@ -73,7 +73,7 @@ module candidate_select (
   assign stream_end = (offset == entries - 5'd1) & (edge_count == 3'd5);
   assign entries_left = entries - window_base;
   assign window_size = (entries_left > 5'(WINDOW)) ? 5'(WINDOW) : entries_left;
-  assign pipeline_busy = s1_valid | s2_valid | s3_valid;
+  assign pipeline_busy = stage1_valid | stage2_valid | stage3_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -132,7 +132,7 @@ module candidate_select (
 
         DRAIN: begin
           if (!post_rd_en && !read_valid1 && !read_valid2 && !insert_valid) begin
-            if (busy && entries > 5'd1 && window_base + 5'(WINDOW) < entries) begin
+            if (window_base + 5'(WINDOW) < entries) begin
               state <= STREAM;
               window_base <= window_base + 5'(WINDOW);
               offset <= 5'd0;
@@ -141,7 +141,7 @@ module candidate_select (
             end else begin
               state <= IDLE;
               busy <= 1'b0;
-              done <= busy;
+              done <= 1'b1;
             end
           end
         end
@@ -173,30 +173,30 @@ module candidate_select (
   // Stream pipeline
   // --------------------------------------------------------------------------
 
-  logic [3:0]  s1_check;
-  logic [2:0]  s1_edge;
-  logic        s1_load;
-  logic [1:0]  s1_group;
-  logic        s1_wrapped;
-  logic [6:0]  s2_layer;
-  logic [3:0]  s2_lane;
-  logic [2:0]  s2_edge;
-  logic        s2_load;
-  logic [1:0]  s2_group;
-  logic        s2_wrapped;
-  logic [11:0] s3_variable;
-  logic [2:0]  s3_edge;
-  logic        s3_load;
-  logic [1:0]  s3_group;
-  logic        s3_wrapped;
+  logic [3:0]  stage1_check;
+  logic [2:0]  stage1_edge;
+  logic        stage1_load;
+  logic [1:0]  stage1_group;
+  logic        stage1_wrapped;
+  logic [6:0]  stage2_layer;
+  logic [3:0]  stage2_lane;
+  logic [2:0]  stage2_edge;
+  logic        stage2_load;
+  logic [1:0]  stage2_group;
+  logic        stage2_wrapped;
+  logic [11:0] stage3_variable;
+  logic [2:0]  stage3_edge;
+  logic        stage3_load;
+  logic [1:0]  stage3_group;
+  logic        stage3_wrapped;
 
   logic [7:0]  rom_word;
   logic [3:0]  rom_rotation;
   logic        rom_degree6;
 
   schedule_rom u_schedule (
-    .layer       (s2_layer),
-    .edge_index  (s2_edge),
+    .layer       (stage2_layer),
+    .edge_index  (stage2_edge),
     .word        (rom_word),
     .rotation    (rom_rotation),
     .degree6     (rom_degree6),
@@ -206,35 +206,35 @@ module candidate_select (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
-      s1_valid <= generate_valid;
-      s2_valid <= s1_valid;
-      s3_valid <= s2_valid & ((s2_edge < 3'd3) | rom_degree6);
+      stage1_valid <= generate_valid;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid & ((stage2_edge < 3'd3) | rom_degree6);
     end
   end
 
   always_ff @(posedge datapath_clk) begin
-    s1_check <= stream_check;
-    s1_edge <= edge_count;
-    s1_load <= (offset < 5'(WINDOW));
-    s1_group <= offset[1:0];
-    s1_wrapped <= stream_wrapped;
+    stage1_check <= stream_check;
+    stage1_edge <= edge_count;
+    stage1_load <= (offset < 5'(WINDOW));
+    stage1_group <= offset[1:0];
+    stage1_wrapped <= stream_wrapped;
 
-    s2_layer <= unsat_layer[7 * s1_check +: 7];
-    s2_lane <= unsat_lane[4 * s1_check +: 4];
-    s2_edge <= s1_edge;
-    s2_load <= s1_load;
-    s2_group <= s1_group;
-    s2_wrapped <= s1_wrapped;
+    stage2_layer <= unsat_layer[7 * stage1_check +: 7];
+    stage2_lane <= unsat_lane[4 * stage1_check +: 4];
+    stage2_edge <= stage1_edge;
+    stage2_load <= stage1_load;
+    stage2_group <= stage1_group;
+    stage2_wrapped <= stage1_wrapped;
 
-    s3_variable <= {rom_word, rom_rotation + s2_lane};
-    s3_edge <= s2_edge;
-    s3_load <= s2_load;
-    s3_group <= s2_group;
-    s3_wrapped <= s2_wrapped;
+    stage3_variable <= {rom_word, rom_rotation + stage2_lane};
+    stage3_edge <= stage2_edge;
+    stage3_load <= stage2_load;
+    stage3_group <= stage2_group;
+    stage3_wrapped <= stage2_wrapped;
   end
 
   // --------------------------------------------------------------------------
@@ -248,11 +248,14 @@ module candidate_select (
   logic [SLOTS-1:0]       match;
   logic [4:0]             load_slot;
 
-  assign load_slot = 5'(6 * s3_group) + 5'(s3_edge);
+  logic                   pass_first;
+
+  assign load_slot = 5'(6 * stage3_group) + 5'(stage3_edge);
+  assign pass_first = (state == STREAM) & generate_valid & (offset == 5'd0) & (edge_count == 3'd0);
 
   always_comb begin
     for (int z = 0; z < SLOTS; z++) begin
-      match[z] = slot_valid[z] & (slot_variable[z] == s3_variable);
+      match[z] = slot_valid[z] & (slot_variable[z] == stage3_variable);
     end
   end
 
@@ -263,20 +266,20 @@ module candidate_select (
       slot_valid <= '0;
       slot_earlier <= '0;
       slot_later <= '0;
-    end else if (state == STREAM && offset == 5'd0 && edge_count == 3'd0 && generate_valid) begin
+    end else if (pass_first) begin
       slot_valid <= '0;
       slot_earlier <= '0;
       slot_later <= '0;
-    end else if (s3_valid) begin
+    end else if (stage3_valid) begin
       for (int z = 0; z < SLOTS; z++) begin
-        if (match[z] && s3_wrapped) begin
+        if (match[z] && stage3_wrapped) begin
           slot_earlier[z] <= 1'b1;
         end
-        if (match[z] && !s3_wrapped) begin
+        if (match[z] && !stage3_wrapped) begin
           slot_later[z] <= 1'b1;
         end
       end
-      if (s3_load) begin
+      if (stage3_load) begin
         slot_valid[load_slot] <= 1'b1;
         slot_earlier[load_slot] <= |match;
         slot_later[load_slot] <= 1'b0;
@@ -285,8 +288,8 @@ module candidate_select (
   end
 
   always_ff @(posedge datapath_clk) begin
-    if (s3_valid && s3_load) begin
-      slot_variable[load_slot] <= s3_variable;
+    if (stage3_valid && stage3_load) begin
+      slot_variable[load_slot] <= stage3_variable;
     end
   end
 

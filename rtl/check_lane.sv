@@ -11,11 +11,12 @@ module check_lane (
 
   // R3: accumulation
   input  logic       accumulate,
+  input  logic       accumulate_first,
   input  logic [2:0] accumulate_edge,
   input  logic       accumulate_last,
 
-  // W0: new message and posterior
-  input  logic       update_degree6,
+  // W0: new message and posterior, operand taken a cycle ahead
+  input  logic       operand_degree6,
   input  logic [2:0] update_edge,
 
   // W1: parity and sign change
@@ -34,7 +35,7 @@ module check_lane (
   output logic       sign_change
 );
 
-  localparam int         BUFFER_STAGES   = 7;
+  localparam int         BUFFER_STAGES   = 6;
   localparam logic [4:0] MAGNITUDE_LIMIT = 5'd31;
 
   function automatic logic [7:0] saturate(input logic [8:0] value);
@@ -47,16 +48,28 @@ module check_lane (
     end
   endfunction
 
+  // Carry-select 9-bit adder, to keep the R2 and W0 carry chains short
+  function automatic logic [8:0] add9(input logic [8:0] a, input logic [8:0] b, input logic carry_in);
+    logic [4:0] low;
+    logic [4:0] high_carry0;
+    logic [4:0] high_carry1;
+    low = {1'b0, a[3:0]} + {1'b0, b[3:0]} + {4'd0, carry_in};
+    high_carry0 = a[8:4] + b[8:4];
+    high_carry1 = a[8:4] + b[8:4] + 5'd1;
+    add9 = {low[4] ? high_carry1 : high_carry0, low[3:0]};
+  endfunction
+
   // --------------------------------------------------------------------------
   // R2 and message buffer
   // --------------------------------------------------------------------------
 
-  // Stage n holds q of the edge accumulated n cycles ago; W0 taps stage d.
+  // Stage n holds q of the edge accumulated n cycles ago; the W0 operand
+  // register takes stage d - 1.
   logic [7:0] buffer_value [BUFFER_STAGES];
   logic       buffer_sign  [BUFFER_STAGES];
   logic [8:0] difference;
 
-  assign difference = {posterior[7], posterior} - {{3{message_old[5]}}, message_old};
+  assign difference = add9({posterior[7], posterior}, ~{{3{message_old[5]}}, message_old}, 1'b1);
 
   always_ff @(posedge clk) begin
     buffer_value[0] <= saturate(difference);
@@ -81,7 +94,7 @@ module check_lane (
   assign absolute = q[7] ? 8'd0 - q : q;
   assign magnitude = (absolute[7:5] != 3'd0) ? MAGNITUDE_LIMIT : absolute[4:0];
   assign negative = q[7];
-  assign first = (accumulate_edge == 3'd0);
+  assign first = accumulate_first;
 
   logic [4:0] sum_min1;
   logic [4:0] sum_min2;
@@ -145,22 +158,25 @@ module check_lane (
   // W0 new message and posterior
   // --------------------------------------------------------------------------
 
-  logic [7:0] tap_value;
-  logic       tap_sign;
+  logic [7:0] operand_value;
+  logic       operand_sign;
   logic [4:0] new_magnitude;
   logic       new_negative;
   logic [8:0] new_sum;
   logic       old_sign;
 
-  assign tap_value = update_degree6 ? buffer_value[6] : buffer_value[3];
-  assign tap_sign = update_degree6 ? buffer_sign[6] : buffer_sign[3];
+  always_ff @(posedge clk) begin
+    operand_value <= operand_degree6 ? buffer_value[5] : buffer_value[2];
+    operand_sign <= operand_degree6 ? buffer_sign[5] : buffer_sign[2];
+  end
+
   assign new_magnitude = (update_edge == state_index) ? state_min2 : state_min1;
-  assign new_negative = state_parity ^ tap_value[7];
-  assign new_sum = {tap_value[7], tap_value} + ({4'd0, new_magnitude} ^ {9{new_negative}}) + {8'd0, new_negative};
+  assign new_negative = state_parity ^ operand_value[7];
+  assign new_sum = add9({operand_value[7], operand_value}, {4'd0, new_magnitude} ^ {9{new_negative}}, new_negative);
 
   always_ff @(posedge clk) begin
     posterior_new <= saturate(new_sum);
-    old_sign <= tap_sign;
+    old_sign <= operand_sign;
   end
 
   // --------------------------------------------------------------------------

@@ -13,6 +13,7 @@ module check_state (
 
   // Old message of one edge, registered for R2
   input  logic        message_valid,
+  input  logic        message_first,
   input  logic [2:0]  message_edge,
   input  logic        message_degree6,
   input  logic        message_zero,
@@ -28,10 +29,10 @@ module check_state (
   input  logic [95:0] state_signs
 );
 
-  localparam int LANES        = 16;
-  localparam int RECORD       = 16;
-  localparam int PENDING      = 4;
-  localparam int LANES_A_WORD = 4;
+  localparam int LANES          = 16;
+  localparam int RECORD         = 16;
+  localparam int PENDING        = 4;
+  localparam int LANES_PER_WORD = 4;
 
   // Packing of one layer, 64-bit words {cstate1, cstate0}:
   //   word k = 0..3  lane 4k+i in bits [16i+15:16i] as {signs[2:0], index, min2, min1}
@@ -113,18 +114,15 @@ module check_state (
   // Old messages
   // --------------------------------------------------------------------------
 
-  logic       first;
   logic [4:0] current_min1   [LANES];
   logic [4:0] current_min2   [LANES];
   logic [2:0] current_index  [LANES];
   logic [5:0] current_signs  [LANES];
   logic       current_parity [LANES];
 
-  assign first = (message_edge == 3'd0);
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    localparam int WORD = lane / LANES_A_WORD;
-    localparam int SLOT = lane % LANES_A_WORD;
+    localparam int WORD = lane / LANES_PER_WORD;
+    localparam int SLOT = lane % LANES_PER_WORD;
 
     logic [RECORD-1:0] merged_record;
     logic [2:0]        merged_high;
@@ -156,17 +154,17 @@ module check_state (
     assign merged_signs = {merged_high, merged_record[15:13]};
     assign merged_parity = ^merged_signs;
 
-    assign view_min1 = first ? merged_min1 : current_min1[lane];
-    assign view_min2 = first ? merged_min2 : current_min2[lane];
-    assign view_index = first ? merged_index : current_index[lane];
-    assign view_signs = first ? merged_signs : current_signs[lane];
-    assign view_parity = first ? merged_parity : current_parity[lane];
+    assign view_min1 = message_first ? merged_min1 : current_min1[lane];
+    assign view_min2 = message_first ? merged_min2 : current_min2[lane];
+    assign view_index = message_first ? merged_index : current_index[lane];
+    assign view_signs = message_first ? merged_signs : current_signs[lane];
+    assign view_parity = message_first ? merged_parity : current_parity[lane];
 
     assign magnitude = (message_edge == view_index) ? view_min2 : view_min1;
     assign negative = view_parity ^ view_signs[message_edge];
 
     always_ff @(posedge clk) begin
-      if (message_valid && first) begin
+      if (message_valid && message_first) begin
         current_min1[lane] <= merged_min1;
         current_min2[lane] <= merged_min2;
         current_index[lane] <= merged_index;
@@ -194,8 +192,8 @@ module check_state (
 
   always_comb begin
     for (int k = 0; k < PENDING; k++) begin
-      for (int i = 0; i < LANES_A_WORD; i++) begin
-        packed_words[k][i*RECORD +: RECORD] = {state_signs[(k*LANES_A_WORD+i)*6 +: 3], state_index[(k*LANES_A_WORD+i)*3 +: 3], state_min2[(k*LANES_A_WORD+i)*5 +: 5], state_min1[(k*LANES_A_WORD+i)*5 +: 5]};
+      for (int i = 0; i < LANES_PER_WORD; i++) begin
+        packed_words[k][i*RECORD +: RECORD] = {state_signs[(k*LANES_PER_WORD+i)*6 +: 3], state_index[(k*LANES_PER_WORD+i)*3 +: 3], state_min2[(k*LANES_PER_WORD+i)*5 +: 5], state_min1[(k*LANES_PER_WORD+i)*5 +: 5]};
       end
     end
     packed_words[PENDING] = 64'd0;

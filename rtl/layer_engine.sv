@@ -55,6 +55,7 @@ module layer_engine #(
   logic [8:0] state_read_addr;
   logic [2:0] state_read_word;
   logic       message_valid;
+  logic       message_first;
   logic [2:0] message_edge;
   logic       message_degree6;
   logic       message_zero;
@@ -62,9 +63,10 @@ module layer_engine #(
   logic [8:0] state_write_addr;
   logic [2:0] state_write_word;
   logic       accumulate;
+  logic       accumulate_first;
   logic [2:0] accumulate_edge;
   logic       accumulate_last;
-  logic       update_degree6;
+  logic       operand_degree6;
   logic [2:0] update_edge;
   logic       result_valid;
   logic       result_first;
@@ -100,6 +102,7 @@ module layer_engine #(
     .state_read_addr     (state_read_addr),
     .state_read_word     (state_read_word),
     .message_valid       (message_valid),
+    .message_first       (message_first),
     .message_edge        (message_edge),
     .message_degree6     (message_degree6),
     .message_zero        (message_zero),
@@ -107,9 +110,10 @@ module layer_engine #(
     .state_write_addr    (state_write_addr),
     .state_write_word    (state_write_word),
     .accumulate          (accumulate),
+    .accumulate_first    (accumulate_first),
     .accumulate_edge     (accumulate_edge),
     .accumulate_last     (accumulate_last),
-    .update_degree6      (update_degree6),
+    .operand_degree6     (operand_degree6),
     .update_edge         (update_edge),
     .result_valid        (result_valid),
     .result_first        (result_first),
@@ -185,6 +189,7 @@ module layer_engine #(
     .read_addr       (state_read_addr),
     .read_word       (state_read_word),
     .message_valid   (message_valid),
+    .message_first   (message_first),
     .message_edge    (message_edge),
     .message_degree6 (message_degree6),
     .message_zero    (message_zero),
@@ -216,24 +221,25 @@ module layer_engine #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     check_lane u_check_lane (
-      .clk             (lane_clk),
-      .posterior       (rotated[lane*WIDTH +: WIDTH]),
-      .message_old     (message_old[lane*6 +: 6]),
-      .accumulate      (accumulate),
-      .accumulate_edge (accumulate_edge),
-      .accumulate_last (accumulate_last),
-      .update_degree6  (update_degree6),
-      .update_edge     (update_edge),
-      .result_valid    (result_valid),
-      .result_first    (result_first),
-      .state_min1      (state_min1[lane*5 +: 5]),
-      .state_min2      (state_min2[lane*5 +: 5]),
-      .state_index     (state_index[lane*3 +: 3]),
-      .state_signs     (state_signs[lane*6 +: 6]),
-      .state_parity    (state_parity[lane]),
-      .posterior_new   (posterior_new[lane*WIDTH +: WIDTH]),
-      .check_parity    (check_parity[lane]),
-      .sign_change     (sign_change[lane])
+      .clk              (lane_clk),
+      .posterior        (rotated[lane*WIDTH +: WIDTH]),
+      .message_old      (message_old[lane*6 +: 6]),
+      .accumulate       (accumulate),
+      .accumulate_first (accumulate_first),
+      .accumulate_edge  (accumulate_edge),
+      .accumulate_last  (accumulate_last),
+      .operand_degree6  (operand_degree6),
+      .update_edge      (update_edge),
+      .result_valid     (result_valid),
+      .result_first     (result_first),
+      .state_min1       (state_min1[lane*5 +: 5]),
+      .state_min2       (state_min2[lane*5 +: 5]),
+      .state_index      (state_index[lane*3 +: 3]),
+      .state_signs      (state_signs[lane*6 +: 6]),
+      .state_parity     (state_parity[lane]),
+      .posterior_new    (posterior_new[lane*WIDTH +: WIDTH]),
+      .check_parity     (check_parity[lane]),
+      .sign_change      (sign_change[lane])
     );
   end
 

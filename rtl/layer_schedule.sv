@@ -36,6 +36,7 @@ module layer_schedule #(
   output logic [8:0] state_read_addr,
   output logic [2:0] state_read_word,
   output logic       message_valid,
+  output logic       message_first,
   output logic [2:0] message_edge,
   output logic       message_degree6,
   output logic       message_zero,
@@ -45,9 +46,10 @@ module layer_schedule #(
 
   // Check lanes
   output logic       accumulate,
+  output logic       accumulate_first,
   output logic [2:0] accumulate_edge,
   output logic       accumulate_last,
-  output logic       update_degree6,
+  output logic       operand_degree6,
   output logic [2:0] update_edge,
   output logic       result_valid,
   output logic       result_first,
@@ -72,6 +74,7 @@ module layer_schedule #(
   //   2      read rotation, q = P - R_old
   //   3      min and sign accumulation
   //   4      pass mask of the layer (last edge)
+  //   d + 2  W0 operand taken from the message buffer
   //   d + 3  W0 new posterior
   //   d + 4  W1 inverse rotation, write register
   //   d + 5  layer parity and sign change (last edge)
@@ -103,12 +106,12 @@ module layer_schedule #(
   assign decode_finish = active && !syndrome_mode && iteration_end && ((early_stop && iteration_proven) || run_iterations_done + 6'd1 == target);
   assign pass_finish = active && syndrome_mode && pass_complete;
   assign finish = decode_finish || pass_finish;
+  assign active = run_busy;
   assign lane_enable = run_busy;
   assign write_back = active && !syndrome_mode;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
       run_busy <= 1'b0;
       run_done <= 1'b0;
       syndrome_mode <= 1'b0;
@@ -118,14 +121,12 @@ module layer_schedule #(
     end else begin
       run_done <= finish;
       if (start_accept) begin
-        active <= 1'b1;
         run_busy <= 1'b1;
         syndrome_mode <= run_syndrome;
         fresh <= run_fresh;
         early_stop <= run_early_stop;
         target <= run_syndrome ? 6'd1 : (run_iterations == 6'd0 ? 6'd1 : run_iterations);
       end else if (finish) begin
-        active <= 1'b0;
         run_busy <= 1'b0;
       end
     end
@@ -169,6 +170,7 @@ module layer_schedule #(
   logic [2:0] stream_edge;
   logic       stream_degree6;
   logic       stream_zero;
+  logic [8:0] stream_base;
   logic       stream_last;
 
   schedule_rom u_layer_table (
@@ -234,7 +236,6 @@ module layer_schedule #(
 
   logic [7:0] edge_word;
   logic [3:0] edge_rotation;
-  logic [8:0] edge_base;
 
   assign stream_last = last_edge(stream_edge, stream_degree6);
 
@@ -245,6 +246,7 @@ module layer_schedule #(
       stream_edge <= 3'd0;
       stream_degree6 <= 1'b0;
       stream_zero <= 1'b0;
+      stream_base <= 9'd0;
     end else if (!active || finish) begin
       stream_valid <= 1'b0;
     end else if (launch) begin
@@ -253,6 +255,7 @@ module layer_schedule #(
       stream_edge <= 3'd0;
       stream_degree6 <= next_degree6;
       stream_zero <= next_zero;
+      stream_base <= next_base;
     end else if (stream_valid && !stream_last) begin
       stream_edge <= stream_edge + 3'd1;
     end else begin
@@ -267,7 +270,7 @@ module layer_schedule #(
     .rotation    (edge_rotation),
     .degree6     (),
     .gap         (),
-    .cstate_base (edge_base)
+    .cstate_base ()
   );
 
   // --------------------------------------------------------------------------
@@ -298,7 +301,7 @@ module layer_schedule #(
     token_edge[0] <= stream_edge;
     token_word[0] <= edge_word;
     token_rotation[0] <= edge_rotation;
-    token_base[0] <= edge_base;
+    token_base[0] <= stream_base;
     for (int n = 1; n < STAGES; n++) begin
       token_edge[n] <= token_edge[n-1];
       token_word[n] <= token_word[n-1];
@@ -322,6 +325,19 @@ module layer_schedule #(
   assign accumulate_last = last_edge(token_edge[3], token_degree6[3]);
   assign mask_valid = syndrome_mode && token_valid[4] && last_edge(token_edge[4], token_degree6[4]);
 
+  // Edge decodes and W0 selects come from flops, a stage ahead, because
+  // they fan out to every lane.
+  always_ff @(posedge clk) begin
+    message_first <= (token_edge[0] == 3'd0);
+    accumulate_first <= (token_edge[2] == 3'd0);
+    operand_degree6 <= token_valid[UPDATE_SIX-2] && token_degree6[UPDATE_SIX-2];
+    if (token_valid[UPDATE_SIX-1] && token_degree6[UPDATE_SIX-1]) begin
+      update_edge <= token_edge[UPDATE_SIX-1];
+    end else begin
+      update_edge <= token_edge[UPDATE_THREE-1];
+    end
+  end
+
   // W stages, taps by the degree of the layer in them
   logic update_six;
   logic write_three;
@@ -330,8 +346,6 @@ module layer_schedule #(
   logic result_six;
 
   assign update_six = token_valid[UPDATE_SIX] && token_degree6[UPDATE_SIX];
-  assign update_degree6 = update_six;
-  assign update_edge = update_six ? token_edge[UPDATE_SIX] : token_edge[UPDATE_THREE];
 
   assign write_three = token_valid[WRITE_THREE] && !token_degree6[WRITE_THREE];
   assign write_six = token_valid[WRITE_SIX] && token_degree6[WRITE_SIX];

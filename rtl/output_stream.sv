@@ -185,7 +185,7 @@ module output_stream (
         next_beat <= next_beat + 6'd1;
       end
 
-      // decision writes follow the beat register by one cycle
+      // decision write while the beat is held
       chbuf_write <= load_transpose & to_chbuf;
 
       // pass end

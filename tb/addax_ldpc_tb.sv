@@ -1743,9 +1743,9 @@ module addax_ldpc_tb;
     names = '{"", "", ""};
     cycles = 0;
     case (test_name)
-      "search":    begin names = '{"search1", "search2", "search3"}; cycles = 100_000; end
+      "search":    begin names = '{"search1", "search2", "search3"}; cycles = 160_000; end
       "search1":   begin names[0] = "search1"; cycles = 40_000; end
-      "search2":   begin names[0] = "search2"; cycles = 30_000; end
+      "search2":   begin names[0] = "search2"; cycles = 80_000; end
       "search3":   begin names[0] = "search3"; cycles = 40_000; end
       "exhausted": begin names[0] = "exhausted"; cycles = 160_000; end
       default:     ;

@@ -32,10 +32,13 @@ CASES=(
   "10 10.0 0 --syndrome"
   "11 1.8 30 --early-stop --syndrome"
   "12 1.2 2 --early-stop"
+  "13 2.0 6 --syndrome chain"
+  "14 3.5 12 --early-stop --syndrome chain"
 )
 
 BENCHES="${*:-tb_rotator tb_check_lane tb_syndrome tb_layer_engine}"
 FAILED=0
+mkdir -p "$BUILD"
 GAP_SUM=$(python3 -c "from model.schedule import schedule_layers, steady_gaps; print(sum(steady_gaps(schedule_layers())))")
 
 build() {
@@ -58,6 +61,7 @@ run_engine_cases() {
         --early-stop) flags="$flags --early-stop"; plusargs="$plusargs +early_stop" ;;
         --syndrome) flags="$flags --syndrome"; plusargs="$plusargs +syndrome" ;;
         split=*) plusargs="$plusargs +${option}" ;;
+        chain) plusargs="$plusargs +chain" ;;
       esac
     done
     local name="seed${seed}_iters${iterations}"
@@ -79,6 +83,15 @@ run_engine_cases() {
   done
   return $case_failed
 }
+
+# the engine sources must also read cleanly into yosys
+if yosys -p "read_slang --ignore-timing $MODELS $ENGINE; hierarchy -top layer_engine; proc; check -assert" \
+    > "$BUILD/yosys_check.log" 2>&1; then
+  echo "PASS yosys read_slang and check of layer_engine"
+else
+  echo "FAIL yosys check, see $BUILD/yosys_check.log"
+  FAILED=1
+fi
 
 for bench in $BENCHES; do
   if ! build "$bench"; then

@@ -13,9 +13,10 @@ module tb_check_lane;
   logic [7:0] posterior = '0;
   logic [5:0] message_old = '0;
   logic       accumulate = 1'b0;
+  logic       accumulate_first = 1'b0;
   logic [2:0] accumulate_edge = '0;
   logic       accumulate_last = 1'b0;
-  logic       update_degree6 = 1'b0;
+  logic       operand_degree6 = 1'b0;
   logic [2:0] update_edge = '0;
   logic       result_valid = 1'b0;
   logic       result_first = 1'b0;
@@ -34,10 +35,11 @@ module tb_check_lane;
     .clk             (clk),
     .posterior       (posterior),
     .message_old     (message_old),
-    .accumulate      (accumulate),
+    .accumulate       (accumulate),
+    .accumulate_first (accumulate_first),
     .accumulate_edge (accumulate_edge),
     .accumulate_last (accumulate_last),
-    .update_degree6  (update_degree6),
+    .operand_degree6  (operand_degree6),
     .update_edge     (update_edge),
     .result_valid    (result_valid),
     .result_first    (result_first),
@@ -155,6 +157,7 @@ module tb_check_lane;
       #1;
       accumulate = 1'b0;
       result_valid = 1'b0;
+      operand_degree6 = 1'b0;
       for (int l = 0; l < LAYERS; l++) begin
         int s;
         int d;
@@ -169,10 +172,13 @@ module tb_check_lane;
           if (t == s + e + 2) begin
             accumulate = 1'b1;
             accumulate_edge = 3'(e);
+            accumulate_first = (e == 0);
             accumulate_last = (e == d - 1);
           end
+          if (t == s + d + 1 + e) begin
+            operand_degree6 = (d == 6);
+          end
           if (t == s + d + 2 + e) begin
-            update_degree6 = (d == 6);
             update_edge = 3'(e);
           end
           if (t == s + d + 3 + e) begin

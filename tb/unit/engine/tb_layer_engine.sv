@@ -140,9 +140,11 @@ module tb_layer_engine;
   longint run_cycles;
   int     watchdog_cycles = 200000;
 
-  task automatic run(input logic syndrome, input int iterations, input logic fresh, input logic early_stop);
+  // immediate starts in the cycle that shows run_done of the previous run
+  task automatic run(input logic syndrome, input int iterations, input logic fresh, input logic early_stop,
+                     input logic immediate = 1'b0);
     longint started;
-    @(negedge clk);
+    if (!immediate) @(negedge clk);
     run_start = 1'b1;
     run_syndrome = syndrome;
     run_iterations = 6'(iterations);
@@ -182,6 +184,7 @@ module tb_layer_engine;
   int    result_file;
   logic  early_stop;
   logic  syndrome;
+  logic  chain;
 
   initial begin
     total_iterations = 0;
@@ -195,6 +198,7 @@ module tb_layer_engine;
     if (!$value$plusargs("result=%s", result_path)) result_path = "result_rtl.txt";
     early_stop = $test$plusargs("early_stop");
     syndrome = $test$plusargs("syndrome");
+    chain = $test$plusargs("chain") && syndrome && iterations > 0;
     $readmemh({case_dir, "/post_init.hex"}, initial_words);
     $readmemh({case_dir, "/post_final.hex"}, final_words);
 
@@ -241,11 +245,13 @@ module tb_layer_engine;
       errors++;
     end
 
-    read_posteriors();
-    compare_posteriors("after decoding");
+    if (!chain) begin
+      read_posteriors();
+      compare_posteriors("after decoding");
+    end
 
     if (syndrome) begin
-      run(1'b1, 0, 1'b0, 1'b0);
+      run(1'b1, 0, 1'b0, 1'b0, chain);
       $display("syndrome pass: %0d unsatisfied, %0d cycles from run_start to run_done", unsat_count, run_cycles);
       read_posteriors();
       compare_posteriors("after syndrome pass");

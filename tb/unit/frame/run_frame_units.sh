@@ -20,20 +20,28 @@ SOURCES[tb_snapshot_memory]="$WRAPPERS rtl/snapshot_memory.sv $BENCH_SUPPORT"
 SOURCES[tb_output_stream]="$WRAPPERS rtl/output_stream.sv rtl/crc16.sv $BENCH_SUPPORT"
 SOURCES[tb_candidate_select]="$WRAPPERS rtl/candidate_select.sv rtl/schedule_rom.sv $BENCH_SUPPORT"
 SOURCES[tb_frame_engine]="$WRAPPERS $UNITS rtl/channel_buffer.sv tb/unit/frame/layer_engine_model.sv"
+ENGINE="rtl/layer_engine.sv rtl/layer_schedule.sv rtl/posterior_memory.sv rtl/rotator.sv rtl/check_lane.sv rtl/check_state.sv rtl/syndrome.sv rtl/sram_256x32.sv"
+SOURCES[tb_frame_engine_rtl]="${SOURCES[tb_frame_engine]} $ENGINE"
 
-BENCHES="${*:-tb_crc16 tb_posterior_loader tb_snapshot_memory tb_output_stream tb_candidate_select tb_frame_engine}"
+BENCHES="${*:-tb_crc16 tb_posterior_loader tb_snapshot_memory tb_output_stream tb_candidate_select tb_frame_engine tb_frame_engine_rtl}"
 FAILED=0
 
 for bench in $BENCHES; do
   out=$BUILD/$bench
-  if [ "$bench" = tb_frame_engine ] && ! python3 tb/unit/frame/make_frame_cases.py; then
+  top=$bench
+  options=""
+  if [ "$bench" = tb_frame_engine_rtl ]; then
+    top=tb_frame_engine
+    options="-GREAL_ENGINE=1"
+  fi
+  if [ "$top" = tb_frame_engine ] && ! python3 tb/unit/frame/make_frame_cases.py; then
     FAILED=1
     continue
   fi
   mkdir -p "$out"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      --top-module "$bench" -Mdir "$out/obj" -o "$bench" \
-      $MODELS ${SOURCES[$bench]} "tb/unit/frame/$bench.sv" > "$out/build.log" 2>&1; then
+      --top-module "$top" $options -Mdir "$out/obj" -o "$bench" \
+      $MODELS ${SOURCES[$bench]} "tb/unit/frame/$top.sv" > "$out/build.log" 2>&1; then
     echo "FAIL $bench: build, see $out/build.log"
     FAILED=1
     continue

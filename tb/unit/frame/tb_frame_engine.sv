@@ -6,8 +6,11 @@
 
 // channel_buffer and frame_engine run against layer_engine_model. Frames are
 // packed into the channel buffer by the bench, and every output beat is
-// compared with the case's expected output.
-module tb_frame_engine;
+// compared with the case's expected output. REAL_ENGINE selects the RTL
+// layer_engine instead.
+module tb_frame_engine #(
+  parameter bit REAL_ENGINE = 1'b0
+);
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -89,30 +92,58 @@ module tb_frame_engine;
     .input_held      (input_held)
   );
 
-  layer_engine_model u_layer_engine (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .run_start           (run_start),
-    .run_syndrome        (run_syndrome),
-    .run_iterations      (run_iterations),
-    .run_fresh           (run_fresh),
-    .run_early_stop      (run_early_stop),
-    .run_busy            (run_busy),
-    .run_done            (run_done),
-    .run_proven          (run_proven),
-    .run_iterations_done (run_iterations_done),
-    .iteration_cycles    (iteration_cycles),
-    .unsat_count         (unsat_count),
-    .unsat_entries       (unsat_entries),
-    .unsat_layer         (unsat_layer),
-    .unsat_lane          (unsat_lane),
-    .post_rd_en          (post_rd_en),
-    .post_rd_addr        (post_rd_addr),
-    .post_rd_data        (post_rd_data),
-    .post_wr_en          (post_wr_en),
-    .post_wr_addr        (post_wr_addr),
-    .post_wr_data        (post_wr_data)
-  );
+  if (REAL_ENGINE) begin : real_engine
+    layer_engine u_layer_engine (
+      .scan_en             (1'b0),
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .run_start           (run_start),
+      .run_syndrome        (run_syndrome),
+      .run_iterations      (run_iterations),
+      .run_fresh           (run_fresh),
+      .run_early_stop      (run_early_stop),
+      .run_busy            (run_busy),
+      .run_done            (run_done),
+      .run_proven          (run_proven),
+      .run_iterations_done (run_iterations_done),
+      .iteration_cycles    (iteration_cycles),
+      .unsat_count         (unsat_count),
+      .unsat_entries       (unsat_entries),
+      .unsat_layer         (unsat_layer),
+      .unsat_lane          (unsat_lane),
+      .post_rd_en          (post_rd_en),
+      .post_rd_addr        (post_rd_addr),
+      .post_rd_data        (post_rd_data),
+      .post_wr_en          (post_wr_en),
+      .post_wr_addr        (post_wr_addr),
+      .post_wr_data        (post_wr_data)
+    );
+  end else begin : model_engine
+    layer_engine_model u_layer_engine (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .run_start           (run_start),
+      .run_syndrome        (run_syndrome),
+      .run_iterations      (run_iterations),
+      .run_fresh           (run_fresh),
+      .run_early_stop      (run_early_stop),
+      .run_busy            (run_busy),
+      .run_done            (run_done),
+      .run_proven          (run_proven),
+      .run_iterations_done (run_iterations_done),
+      .iteration_cycles    (iteration_cycles),
+      .unsat_count         (unsat_count),
+      .unsat_entries       (unsat_entries),
+      .unsat_layer         (unsat_layer),
+      .unsat_lane          (unsat_lane),
+      .post_rd_en          (post_rd_en),
+      .post_rd_addr        (post_rd_addr),
+      .post_rd_data        (post_rd_data),
+      .post_wr_en          (post_wr_en),
+      .post_wr_addr        (post_wr_addr),
+      .post_wr_data        (post_wr_data)
+    );
+  end
 
   frame_engine u_dut (
     .clk                 (clk),
@@ -380,7 +411,7 @@ module tb_frame_engine;
     if (errors != 0) begin
       $fatal(1, "FAIL tb_frame_engine: %0d errors", errors);
     end
-    $display("PASS tb_frame_engine: 14 case runs against the model's expected output");
+    $display("PASS tb_frame_engine (%0s engine): 14 case runs against the model's expected output", REAL_ENGINE ? "RTL" : "behavioural");
     $finish;
   end
 
