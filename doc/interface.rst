@@ -10,32 +10,32 @@ the decoded output stream on the east edge and the register port on the south
 edge. The ports are listed below. Budgets are input and output delays in the
 functional mode, counted from the mean clock arrival at the registers.
 
-============== ===== ===== ======== ========= ====================================
-Port           Dir   Width Clock    Budget    Function
-============== ===== ===== ======== ========= ====================================
-core_clk       in    1              13.333 ns decoder clock, 75 MHz
-cfg_clk        in    1              80 ns     register port clock, 12.5 MHz
-core_rst_n     in    1     async              core reset, active low
-cfg_rst_n      in    1     async              register port reset, active low
-llr_data       in    48    core_clk 8.7 ns    eight 6-bit channel LLRs
-llr_valid      in    1     core_clk 8.7 ns    beat valid
-llr_last       in    1     core_clk 8.7 ns    last beat of a frame
-llr_ready      out   1     core_clk 8.7 ns    beat accepted when valid and ready
-dec_data       out   32    core_clk 6.0 ns    decoded bits or status word
-dec_valid      out   1     core_clk 6.0 ns    beat valid
-dec_last       out   1     core_clk 6.0 ns    status word beat
-dec_ready      in    1     core_clk 6.0 ns    beat taken when valid and ready
-cfg_req        in    1     cfg_clk  32 ns     request level
-cfg_we         in    1     cfg_clk  32 ns     1 for a write
-cfg_addr       in    6     cfg_clk  32 ns     register word index
-cfg_wdata      in    32    cfg_clk  32 ns     write data
-cfg_ack        out   1     cfg_clk  32 ns     acknowledge level
-cfg_rdata      out   32    cfg_clk  32 ns     read data
-test_mode      in    1     static             0 in the functional mode
-scan_en        in    1     both     5.333 ns  scan shift enable, 0 in func
-scan_in        in    8     both     5.333 ns  chains 0 to 6 on core_clk, 7 on cfg_clk
-scan_out       out   8     both     5.333 ns  chain outputs
-============== ===== ===== ======== ========= ====================================
+========== === ===== ======== ========= =======================================
+Port       Dir Width Clock    Budget    Function
+========== === ===== ======== ========= =======================================
+core_clk   in  1              13.333 ns decoder clock, 75 MHz
+cfg_clk    in  1              80 ns     register port clock, 12.5 MHz
+core_rst_n in  1     async              core reset, active low
+cfg_rst_n  in  1     async              register port reset, active low
+llr_data   in  48    core_clk 8.7 ns    eight 6-bit channel LLRs
+llr_valid  in  1     core_clk 8.7 ns    beat valid
+llr_last   in  1     core_clk 8.7 ns    last beat of a frame
+llr_ready  out 1     core_clk 8.7 ns    beat accepted when valid and ready
+dec_data   out 32    core_clk 6.0 ns    decoded bits or status word
+dec_valid  out 1     core_clk 6.0 ns    beat valid
+dec_last   out 1     core_clk 6.0 ns    status word beat
+dec_ready  in  1     core_clk 6.0 ns    beat taken when valid and ready
+cfg_req    in  1     cfg_clk  32 ns     request level
+cfg_we     in  1     cfg_clk  32 ns     1 for a write
+cfg_addr   in  6     cfg_clk  32 ns     register word index
+cfg_wdata  in  32    cfg_clk  32 ns     write data
+cfg_ack    out 1     cfg_clk  32 ns     acknowledge level
+cfg_rdata  out 32    cfg_clk  32 ns     read data
+test_mode  in  1     static             0 in the functional mode
+scan_en    in  1     both     5.333 ns  scan shift enable, 0 in func
+scan_in    in  8     both     5.333 ns  chains 0 to 6 on core_clk, 7 on cfg_clk
+scan_out   out 8     both     5.333 ns  chain outputs
+========== === ===== ======== ========= =======================================
 
 In the shift mode both clocks run at 40 ns and every port has a 16 ns budget.
 Every llr and cfg input goes straight into a flop, and every output comes
@@ -63,13 +63,13 @@ positive for bit 0. The value -32 is taken as -31.
 A frame ends at the beat that carries llr_last. The outcomes of a frame's
 length are listed below.
 
-=================================== ===========================================
-Beats up to and including llr_last  Outcome
-=================================== ===========================================
-256                                 decoded
-fewer than 256                      malformed: only a status word is output
-more than 256                       beats past the 256th are dropped, malformed
-=================================== ===========================================
+================================== ===========================================
+Beats up to and including llr_last Outcome
+================================== ===========================================
+256                                decoded
+fewer than 256                     malformed: only a status word is output
+more than 256                      beats past the 256th are dropped, malformed
+================================== ===========================================
 
 A malformed frame is never decoded and never enters the search. Its status
 word keeps its place in the output order.
@@ -102,20 +102,20 @@ they arrived.
 
 The fields of the status word are listed below.
 
-====== ================ =========================================================
-Bits   Field            Meaning
-====== ================ =========================================================
-0      accepted         the output is a codeword whose CRC-16 matches
-1      malformed        the frame's length was not 256 beats; no data beats
-2      crc_error        the root reached a codeword whose CRC-16 does not match
-3      search_run       the search was entered
-8:4    hypotheses       hypotheses decoded in the search, 0 to 16
-10:9   depth            depth of the accepted hypothesis, 0 for the root
-16:11  iterations       iterations run by the root
-27:17  unsatisfied      unsatisfied checks of the root, 0 when proven
-31:28  sequence         frames taken since core reset, malformed ones included,
-                        modulo 16, the first being 0
-====== ================ =========================================================
+===== =========== =======================================================
+Bits  Field       Meaning
+===== =========== =======================================================
+0     accepted    the output is a codeword whose CRC-16 matches
+1     malformed   the frame's length was not 256 beats; no data beats
+2     crc_error   the root reached a codeword whose CRC-16 does not match
+3     search_run  the search was entered
+8:4   hypotheses  hypotheses decoded in the search, 0 to 16
+10:9  depth       depth of the accepted hypothesis, 0 for the root
+16:11 iterations  iterations run by the root
+27:17 unsatisfied unsatisfied checks of the root, 0 when proven
+31:28 sequence    frames taken since core reset, malformed ones included,
+                  modulo 16, the first being 0
+===== =========== =======================================================
 
 A failed frame (accepted and malformed both 0) carries the root decisions:
 from the posterior memory when the search was not entered, and from the
@@ -149,27 +149,27 @@ The registers are 32 bits wide and are addressed by word index. They are
 listed below. Bits not named read as zero, and writes to read-only registers
 and to unused addresses are ignored.
 
-====== ================ ====== ============ ====================================
-Index  Name             Access Reset        Content
-====== ================ ====== ============ ====================================
-0x00   ID               RO     0x4C445043   block identifier
-0x01   CONTROL          RW     0x00000314   [5:0] iteration limit (0 acts as 1),
-                                            [8] early stop, [9] search enable
-0x02   STATE            RO     0x00000000   [0] a frame is being decoded,
-                                            [1] the search is active,
-                                            [2] both channel buffers are full
-0x03   FRAMES_RECEIVED  RW     0x00000000   frames ended by llr_last
-0x04   FRAMES_ACCEPTED  RW     0x00000000   status beats with accepted set
-0x05   FRAMES_FAILED    RW     0x00000000   status beats with neither accepted
-                                            nor malformed set
-0x06   FRAMES_MALFORMED RW     0x00000000   status beats with malformed set
-0x07   SEARCH_RESCUES   RW     0x00000000   accepted status beats with a
-                                            non-zero depth
-0x08   LAST_STATUS      RO     0x00000000   the last status word transferred
-0x09   ITERATION_CYCLES RO     0x00000000   cycles between the first reads of
-                                            two iterations in the last run
-0x0A   SCRATCH          RW     0x00000000   no function
-====== ================ ====== ============ ====================================
+===== ================ ====== ========== ====================================
+Index Name             Access Reset      Content
+===== ================ ====== ========== ====================================
+0x00  ID               RO     0x4C445043 block identifier
+0x01  CONTROL          RW     0x00000314 [5:0] iteration limit (0 acts as 1),
+                                         [8] early stop, [9] search enable
+0x02  STATE            RO     0x00000000 [0] a frame is being decoded,
+                                         [1] the search is active,
+                                         [2] both channel buffers are full
+0x03  FRAMES_RECEIVED  RW     0x00000000 frames ended by llr_last
+0x04  FRAMES_ACCEPTED  RW     0x00000000 status beats with accepted set
+0x05  FRAMES_FAILED    RW     0x00000000 status beats with neither accepted
+                                         nor malformed set
+0x06  FRAMES_MALFORMED RW     0x00000000 status beats with malformed set
+0x07  SEARCH_RESCUES   RW     0x00000000 accepted status beats with a
+                                         non-zero depth
+0x08  LAST_STATUS      RO     0x00000000 the last status word transferred
+0x09  ITERATION_CYCLES RO     0x00000000 cycles between the first reads of
+                                         two iterations in the last run
+0x0A  SCRATCH          RW     0x00000000 no function
+===== ================ ====== ========== ====================================
 
 The counters count at the transfer of the status beat on the output port,
 except FRAMES_RECEIVED, which counts one cycle after the beat with llr_last is
@@ -182,24 +182,24 @@ They wrap at 2^32.
 The outcomes where two requests meet on one register or resource are given
 below.
 
-===================================== =========================================
-Case                                  Outcome
-===================================== =========================================
-counter written in the cycle of its   the counter holds the written value plus
-event                                 one; the event is not lost
-counter read in the cycle of its      the read returns the value before the
-event                                 event
-LAST_STATUS read as a status beat     the read returns the previous status word
+=================================== =========================================
+Case                                Outcome
+=================================== =========================================
+counter written in the cycle of its the counter holds the written value plus
+event                               one; the event is not lost
+counter read in the cycle of its    the read returns the value before the
+event                               event
+LAST_STATUS read as a status beat   the read returns the previous status word
 transfers
-CONTROL written during a frame        the frame keeps the values sampled when
-                                      its decoding began; the next frame uses
-                                      the new ones
-frame arriving during the search      it fills the free channel buffer; once
-                                      both are full, llr_ready stays low until
-                                      the searched frame's buffer is released
-register access across a core reset   see section 6
-register access across a cfg reset    see section 6
-===================================== =========================================
+CONTROL written during a frame      the frame keeps the values sampled when
+                                    its decoding began; the next frame uses
+                                    the new ones
+frame arriving during the search    it fills the free channel buffer; once
+                                    both are full, llr_ready stays low until
+                                    the searched frame's buffer is released
+register access across a core reset see section 6
+register access across a cfg reset  see section 6
+=================================== =========================================
 
 6 Resets
 ========
@@ -210,28 +210,28 @@ register access across a cfg reset    see section 6
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer of its own clock. The effect of each reset alone is given below.
 
-=========== ====================================================================
-Reset       Effect
-=========== ====================================================================
-core_rst_n  Every core_clk register returns to its reset value. Both channel
-            buffers are emptied, and a frame being received, decoded or output
-            is dropped: dec_valid falls without dec_last. CONTROL, the counters
-            and LAST_STATUS return to their reset values, and the sequence
-            number restarts at 0. Beats of a frame that continues after the
-            reset form a malformed frame at its llr_last. A register access
-            that the core side has not yet performed is performed once the
-            reset ends, so a read returns reset values and a write lands. An
-            access that the core side performed less than about three cfg_clk
-            periods before the reset can still complete on the cfg side with
-            the value read before the reset, and a write made then is cleared
-            by the reset. The cfg side is otherwise unaffected.
-cfg_rst_n   The cfg side returns to idle: cfg_ack falls, the request level
-            falls and cfg_rdata reads zero. An access that the core side has
-            already performed stands. The controller repeats an access that it
-            saw no acknowledge for; repeating a write is harmless, since every
-            writable register loads the written value. The core side is
-            otherwise unaffected and decoding goes on.
-=========== ====================================================================
+========== ===================================================================
+Reset      Effect
+========== ===================================================================
+core_rst_n Every core_clk register returns to its reset value. Both channel
+           buffers are emptied, and a frame being received, decoded or output
+           is dropped: dec_valid falls without dec_last. CONTROL, the counters
+           and LAST_STATUS return to their reset values, and the sequence
+           number restarts at 0. Beats of a frame that continues after the
+           reset form a malformed frame at its llr_last. A register access
+           that the core side has not yet performed is performed once the
+           reset ends, so a read returns reset values and a write lands. An
+           access that the core side performed less than about three cfg_clk
+           periods before the reset can still complete on the cfg side with
+           the value read before the reset, and a write made then is cleared
+           by the reset. The cfg side is otherwise unaffected.
+cfg_rst_n  The cfg side returns to idle: cfg_ack falls, the request level
+           falls and cfg_rdata reads zero. An access that the core side has
+           already performed stands. The controller repeats an access that it
+           saw no acknowledge for; repeating a write is harmless, since every
+           writable register loads the written value. The core side is
+           otherwise unaffected and decoding goes on.
+========== ===================================================================
 
 6.2 Minimum length and first access
 -----------------------------------

@@ -31,28 +31,28 @@ structure and permutation parameters are those of CCSDS 131.0-B, TM
 Synchronization and Channel Coding, section 7.4. The block structure is given
 below, where I is the identity, Pk the permutation k, and + a sum modulo 2.
 
-========= ======== ======== ======== ======== ================== ======
-Row block Column 0 Column 1 Column 2 Column 3 Column 4 (punct.)  Degree
-========= ======== ======== ======== ======== ================== ======
-0         0        0        I        0        I + P1             3
-1         I        I        0        I        P2 + P3 + P4       6
-2         I        P5 + P6  0        P7 + P8  I                  6
-========= ======== ======== ======== ======== ================== ======
+========= ======== ======== ======== ======== ================= ======
+Row block Column 0 Column 1 Column 2 Column 3 Column 4 (punct.) Degree
+========= ======== ======== ======== ======== ================= ======
+0         0        0        I        0        I + P1            3
+1         I        I        0        I        P2 + P3 + P4      6
+2         I        P5 + P6  0        P7 + P8  I                 6
+========= ======== ======== ======== ======== ================= ======
 
 Row i of a block that holds Pk has a one in column Pk(i) of that column block,
 with Pk(i) = 128 ((theta_k + floor(i/128)) mod 4) + ((phi_k(floor(i/128)) + i)
 mod 128). The identity has theta = 0 and phi = 0. The values for M = 512 are
 listed below.
 
-========== === === === === === === === ===
-k          1   2   3   4   5   6   7   8
-========== === === === === === === === ===
-theta_k    3   0   1   2   2   3   0   1
-phi_k(0)   16  103 105 0   50  29  115 30
-phi_k(1)   0   53  74  45  47  0   59  102
-phi_k(2)   0   8   119 89  31  122 1   69
-phi_k(3)   0   35  97  112 64  93  99  94
-========== === === === === === === === ===
+======== == === === === == === === ===
+k        1  2   3   4   5  6   7   8
+======== == === === === == === === ===
+theta_k  3  0   1   2   2  3   0   1
+phi_k(0) 16 103 105 0   50 29  115 30
+phi_k(1) 0  53  74  45  47 0   59  102
+phi_k(2) 0  8   119 89  31 122 1   69
+phi_k(3) 0  35  97  112 64 93  99  94
+======== == === === === == === === ===
 
 Variable v = 512 c + x lies in column block c at offset x. The information bits
 u[0] to u[1023] are the variables of columns 0 and 1. The transmitted symbols
@@ -99,23 +99,23 @@ define every value.
 For each check of a layer and each edge e in table order the lane computes the
 following.
 
-======================= =======================================================
-Quantity                Definition
-======================= =======================================================
-R_old(e)                0 in the first iteration after a load or restore, else
-                        min2 if e = idx else min1 from the stored state, negative
-                        when the stored sign of e differs from the stored sign
-                        product
-q(e)                    sat8(P(e) - R_old(e))
-m(e)                    min(abs(q(e)), 31)
-min1, idx               smallest m(e), and the lowest e that has it
-min2                    smallest m(e) for e other than idx
-R_new(e)                min2 if e = idx else min1, negative when the sign of
-                        q(e) differs from the product of all signs of q
-P_new(e)                sat8(q(e) + R_new(e))
-parity                  XOR over e of the hard decisions of P_new(e)
-sign change             the hard decisions of P_new(e) and P(e) differ
-======================= =======================================================
+=========== =========================================================
+Quantity    Definition
+=========== =========================================================
+R_old(e)    0 in the first iteration after a load or restore, else
+            min2 if e = idx else min1 from the stored state, negative
+            when the stored sign of e differs from the stored sign
+            product
+q(e)        sat8(P(e) - R_old(e))
+m(e)        min(abs(q(e)), 31)
+min1, idx   smallest m(e), and the lowest e that has it
+min2        smallest m(e) for e other than idx
+R_new(e)    min2 if e = idx else min1, negative when the sign of
+            q(e) differs from the product of all signs of q
+P_new(e)    sat8(q(e) + R_new(e))
+parity      XOR over e of the hard decisions of P_new(e)
+sign change the hard decisions of P_new(e) and P(e) differ
+=========== =========================================================
 
 The stored state of a check is min1 and min2 (5 bits each), idx (3 bits) and
 one sign per edge, 16 bits for degree 3 and 19 bits for degree 6. An iteration
@@ -136,28 +136,29 @@ module. Every SRAM, clock gate and synchronizer sits behind a wrapper
 (layer_engine) and the frame engine (frame_engine) group the units of the
 posterior loop and of the frame sequence.
 
-================== ==================================================== ======
-Unit               Function                                             Cells
-================== ==================================================== ======
-llr_input          input stream, beat count, quarter transpose, packing 900
-channel_buffer     ping-pong control of the two channel buffers        400
-posterior_loader   channel or snapshot words to posterior words, flip  1,600
-layer_schedule     table sequencing, stage valids, write enables       1,500
-posterior_memory   four SRAM wrappers, read registers, frame-side mux  1,000
-rotator (x2)       16-lane 8-bit cyclic shift, forward and inverse     2,400
-check_lane (x16)   min-sum update and message buffer of one lane       15,200
-check_state        pack and unpack of the compressed check state       2,500
-syndrome           layer parity, proof flags, unsatisfied list         1,500
-candidate_select   shared variables, magnitude sort, up to eight       3,000
-search_control     depth-first search, restore points, pruning         1,500
-snapshot_memory    restore-point packing into two snapshot SRAMs       600
-crc16              CRC-16, 16 bits a cycle                             300
-output_stream      transpose, output stream, status word               800
-decoder_control    frame sequence                                      800
-register_bank      registers and counters, core side of the port       1,200
-cfg_port           four-phase port on cfg_clk                          300
-reset_sync et al.  reset synchronizers, clock gates                    200
-================== ==================================================== ======
+================= ==================================================== ======
+Unit              Function                                             Cells
+================= ==================================================== ======
+llr_input         input stream, beat count, quarter transpose, packing 900
+channel_buffer    ping-pong control of the two channel buffers         400
+posterior_loader  channel or snapshot words to posterior words, flip   1,600
+layer_schedule    table sequencing, stage valids, write enables        1,500
+posterior_memory  four SRAM wrappers, read registers, frame-side mux   1,000
+rotator (x2)      16-lane 8-bit cyclic shift, forward and inverse      2,400
+check_lane (x16)  min-sum update and message buffer of one lane        15,200
+check_state       pack and unpack of the compressed check state        2,500
+syndrome          layer parity, proof flags, unsatisfied list          1,500
+candidate_select  shared variables, magnitude sort, up to eight        3,000
+search_control    depth-first search, restore points, pruning          1,500
+snapshot_memory   restore-point packing into two snapshot SRAMs        600
+crc16             CRC-16, 16 bits a cycle                              300
+output_stream     transpose, output stream, status word                800
+decoder_control   frame sequence                                       800
+register_bank     registers and counters, core side of the port        1,200
+cfg_port          four-phase port on cfg_clk                           300
+reset_sync et al. reset synchronizers, clock gates                     200
+================= ==================================================== ======
+
 
 The sizing parameter is the lane count LANES. Only 8 and 16 divide the
 128-row quarter, and the macro set does not change with it. It is 16, the
@@ -169,14 +170,14 @@ legal value nearest 36,000 cells at the first synthesis (section 15).
 Ten OpenRAM macros from the sky130 kit are used, each with a read/write port 0
 and a read port 1. Their use is listed below.
 
-================= ================================== ========== ==========================
-Instance          Macro                              Use        Content
-================= ================================== ========== ==========================
-chbuf0, chbuf1    sky130_sram_2kbyte_1rw1r_32x512_8  port 0     channel LLRs, root decisions
-post0 to post3    sky130_sram_1kbyte_1rw1r_32x256_8  1 rd, 0 wr posterior words, 160 used
-cstate0, cstate1  sky130_sram_2kbyte_1rw1r_32x512_8  1 rd, 0 wr check state, 448 words
-snap0, snap1      sky130_sram_2kbyte_1rw1r_32x512_8  port 0     restore points, 512 words
-================= ================================== ========== ==========================
+================ ================================= ========== ============================
+Instance         Macro                             Use        Content
+================ ================================= ========== ============================
+chbuf0, chbuf1   sky130_sram_2kbyte_1rw1r_32x512_8 port 0     channel LLRs, root decisions
+post0 to post3   sky130_sram_1kbyte_1rw1r_32x256_8 1 rd, 0 wr posterior words, 160 used
+cstate0, cstate1 sky130_sram_2kbyte_1rw1r_32x512_8 1 rd, 0 wr check state, 448 words
+snap0, snap1     sky130_sram_2kbyte_1rw1r_32x512_8 port 0     restore points, 512 words
+================ ================================= ========== ============================
 
 The word maps are the following.
 
@@ -213,19 +214,19 @@ The posterior loop is the binding path. The stages of edge e of a layer of
 degree d are listed below, counted from the clock edge s at which the SRAM
 samples the layer's first posterior read.
 
-======= ============ ============================================================
-Stage   Edge         Work
-======= ============ ============================================================
-C       s - c + k    check-state word k read (c = 5 for degree 6, 4 for degree 3)
-R0      s + e        posterior read sampled by the SRAM
-R1      s + e + 1    read data registered beside the macro
-R2      s + e + 2    rotation and q = P - R_old
-R3      s + e + 3    min1, min2, index and sign accumulation
-CW      s + d + 3 + k check-state word k written
-W0      s + d + 3 + e R_new selected, P_new added and saturated
-W1      s + d + 4 + e inverse rotation into the write register
-W2      s + d + 5 + e SRAM write edge
-======= ============ ============================================================
+===== ============= ============================================================
+Stage Edge          Work
+===== ============= ============================================================
+C     s - c + k     check-state word k read (c = 5 for degree 6, 4 for degree 3)
+R0    s + e         posterior read sampled by the SRAM
+R1    s + e + 1     read data registered beside the macro
+R2    s + e + 2     rotation and q = P - R_old
+R3    s + e + 3     min1, min2, index and sign accumulation
+CW    s + d + 3 + k check-state word k written
+W0    s + d + 3 + e R_new selected, P_new added and saturated
+W1    s + d + 4 + e inverse rotation into the write register
+W2    s + d + 5 + e SRAM write edge
+===== ============= ============================================================
 
 The last write of a degree-6 layer falls 16 cycles after its first read. The
 architecture requires at most 18, so two cycles are left for transport
@@ -326,12 +327,12 @@ exhausted search.
 
 The clocks and modes are listed below.
 
-====== ============== ============== ==========================================
-Mode   core_clk       cfg_clk        Held by case analysis
-====== ============== ============== ==========================================
-func   13.333 ns      80 ns          test_mode = 0, scan_en = 0
-shift  40 ns          40 ns          test_mode = 1, scan_en = 1
-====== ============== ============== ==========================================
+===== ========= ======= ==========================
+Mode  core_clk  cfg_clk Held by case analysis
+===== ========= ======= ==========================
+func  13.333 ns 80 ns   test_mode = 0, scan_en = 0
+shift 40 ns     40 ns   test_mode = 1, scan_en = 1
+===== ========= ======= ==========================
 
 core_clk and cfg_clk are asynchronous. Each has its own active-low reset,
 asserted asynchronously and released through a two-stage synchronizer of its
@@ -374,19 +375,19 @@ buses, and macros lie flush with the core edge where a row would be shorter
 than 14 um. The arrangement is listed below; the flow scripts place it by
 query and record the placed coordinates in runs/.
 
-============ ============== ===================================================
-Region       x (um)         Contents
-============ ============== ===================================================
-North row    0 to 1,450     chbuf0, snap0 (port 0 faces the centre)
-North row    1,520 to 2,570 post0, post1 mirrored (read port faces the lanes)
-Centre west  0 to 760       west pins, input transpose, loader, search
-Centre       780 to 1,460   cstate0 over cstate1, read ports facing each other
-Centre east  1,520 to 2,570 schedule, rotators, 16 lanes, decoder control
-East         2,570 to 2,990 output stream, CRC, registers, east pins
-South row    0 to 1,450     chbuf1, snap1 mirrored
-South row    1,520 to 2,570 post2, post3
-South-east   2,570 to 2,990 register port, resets, scan pins
-============ ============== ===================================================
+=========== ============== ==================================================
+Region      x (um)         Contents
+=========== ============== ==================================================
+North row   0 to 1,450     chbuf0, snap0 (port 0 faces the centre)
+North row   1,520 to 2,570 post0, post1 mirrored (read port faces the lanes)
+Centre west 0 to 760       west pins, input transpose, loader, search
+Centre      780 to 1,460   cstate0 over cstate1, read ports facing each other
+Centre east 1,520 to 2,570 schedule, rotators, 16 lanes, decoder control
+East        2,570 to 2,990 output stream, CRC, registers, east pins
+South row   0 to 1,450     chbuf1, snap1 mirrored
+South row   1,520 to 2,570 post2, post3
+South-east  2,570 to 2,990 register port, resets, scan pins
+=========== ============== ==================================================
 
 11 Power grid
 =============
@@ -424,15 +425,15 @@ period, with set_false_path -hold.
 The port budgets leave the following time inside the block, after the 0.40 ns
 uncertainty.
 
-========= ================= =========== ===================================
-Edge      Ports             Budget      Left inside the block
-========= ================= =========== ===================================
-West      llr_*             8.7 ns      4.23 ns (input to flop, flop to output)
-East      dec_*             6.0 ns      6.93 ns
-South     cfg_*             32 ns       47.6 ns against cfg_clk
-South     others (func)     5.333 ns    7.6 ns
-All       every port, shift 16 ns       23.6 ns against 40 ns
-========= ================= =========== ===================================
+===== ================= ======== =======================================
+Edge  Ports             Budget   Left inside the block
+===== ================= ======== =======================================
+West  llr_*             8.7 ns   4.23 ns (input to flop, flop to output)
+East  dec_*             6.0 ns   6.93 ns
+South cfg_*             32 ns    47.6 ns against cfg_clk
+South others (func)     5.333 ns 7.6 ns
+All   every port, shift 16 ns    23.6 ns against 40 ns
+===== ================= ======== =======================================
 
 The llr inputs therefore go straight into flops at the west edge, and
 llr_ready comes straight from a flop. dec_ready drives the load enable of the
@@ -450,6 +451,28 @@ with the outputs tied low, and the flow inserts the chains.
 15 Figures
 ==========
 
-The figures below come from the runs named in runs/ and the README.
+The figures below were measured on the trial netlist. The run that gave each
+one is named, and runs/ keeps the records.
 
-.. include:: figures.rst
+================================ ============= ==================================
+Figure                           Value         Source
+================================ ============= ==================================
+Iteration interval               516 cycles    schedule generator, bench register
+Held layers, hold cycles         33, 36        schedule generator
+Word hazard holds (rule e)       0             schedule generator
+Load from the channel buffer     415 cycles    frame engine unit bench
+Restore from a snapshot          517 cycles    frame engine unit bench
+Snapshot save                    518 cycles    frame engine unit bench
+Syndrome pass                    488 cycles    layer engine unit bench
+Decoding run of N iterations     516 N + 14    layer engine unit bench
+Output with CRC check            147 cycles    frame engine unit bench
+Candidate selection, 16 checks   509 cycles    frame engine unit bench
+Frame interval, 20 iterations    10,904 cycles bench run workload
+Exhausted search, 16 hypotheses  51,220 cycles frame engine unit bench
+First synthesis, LANES = 16      31,317 cells  flow synthesis, macros included
+================================ ============= ==================================
+
+The frame interval leaves 1,096 cycles of margin against 12,000. A failing
+frame whose last iteration is not proven adds one syndrome pass of 488 cycles,
+which still fits. The lane count is 16 because 8 lanes would move the cell
+count further from the planned 36,000.
