@@ -134,7 +134,10 @@ CASES = {
         (331, 3.0, ["root_failure", "crc_error"], "crc"),
     ]),
     "case1_root": (control_word(7, 1, 1), [
+        # frames proven at the limit on both sides time the root-codeword frame's syndrome pass
+        (401, 3.0, ["depth0"], "good"),
         (200, 2.5, ["depth0", "root_codeword"], "good"),
+        (322, 2.5, ["depth0"], "good"),
     ]),
     "search1": (control_word(4, 1, 1), [
         (40239, 2.5, ["depth1", "punctured_first", "zero_syndrome"], "good"),
@@ -144,9 +147,15 @@ CASES = {
         (40008, 2.5, ["depth2"], "good"),
         (50056, 2.25, ["depth2"], "good"),
         (51354, 2.25, ["depth3"], "good"),
+        # depth-2 and depth-3 restores read snapshot values from -30 to -24
+        (62196, 2.5, ["exhausted_lists"], "good"),
     ]),
     "search3": (control_word(5, 1, 1), [
         (30113, 2.0, ["depth3"], "good"),
+        # the sixth root candidate, moved down by a later insertion, leads to the accepted hypothesis
+        (1001813, 2.0, ["depth2"], "good"),
+        # the first root candidate is edge 4 of check (95, 4), the last layer position
+        (3005716, 2.5, ["depth2"], "good"),
     ]),
     "exhausted": (control_word(5, 1, 1), [
         (30037, 2.0, ["exhausted16"], "good"),

@@ -242,6 +242,7 @@ module addax_ldpc_tb;
   int          frame_result_count [FRAME_CAPACITY];
   logic [31:0] frame_control      [FRAME_CAPACITY];
   string       frame_label        [FRAME_CAPACITY];
+  int          frame_case         [FRAME_CAPACITY];
   string       cases_dir;
 
   function automatic string case_path(string name, string suffix);
@@ -310,6 +311,7 @@ module addax_ldpc_tb;
         frame_beat_count[frame_total] = beat_total - start;
         frame_control[frame_total] = control;
         frame_label[frame_total] = $sformatf("%s frame %0d", name, frame_total - first);
+        frame_case[frame_total] = index;
         frame_result_count[frame_total] = 0;
         frame_total++;
         start = beat_total;
@@ -396,6 +398,7 @@ module addax_ldpc_tb;
     frame_result_count[frame] = 0;
     frame_control[frame] = frame_control[model_frame];
     frame_label[frame] = $sformatf("bench frame of %0d beats", length);
+    frame_case[frame] = -1;
     for (int i = 0; i < length; i++) begin
       beat = beat_table[frame_beat_first[model_frame] + (i % FRAME_BEATS)];
       beat[48] = (i == length - 1);
@@ -548,6 +551,59 @@ module addax_ldpc_tb;
   endfunction
 
   // ==========================================================================
+  // Frame intervals
+  // ==========================================================================
+
+  // Frames of one case with the same status took the same path, so they take
+  // the same time. The exception is a root that reached the iteration limit
+  // unproven with a zero syndrome, which adds one syndrome pass (480 cycles of
+  // reads and a few of handoff between the runs).
+  localparam int SYNDROME_PASS_CYCLES = 480;
+  localparam int RUN_HANDOFF_CYCLES   = 16;
+
+  bit          interval_check;
+  int          interval_last_frame;
+  logic [27:0] interval_status [$];
+  longint      interval_cycles [$];
+  int          interval_case   [$];
+  int          interval_pairs;
+  int          syndrome_pairs;
+
+  // Only a frame that follows the frame before it in its case is timed,
+  // because it was then waiting in a channel buffer when the engine freed.
+  function automatic void note_interval(int frame, logic [31:0] status);
+    logic [31:0] previous;
+    previous = (frame > 0) ? frame_status(frame - 1) : 32'd0;
+    if (interval_check && frame > 0 && interval_last_frame == frame - 1 && frame_case[frame] >= 0
+        && frame_case[frame] == frame_case[frame - 1] && !status[1] && !status[3] && !previous[1]) begin
+      interval_status.push_back(status[27:0]);
+      interval_cycles.push_back(cycle_count - last_status_cycle);
+      interval_case.push_back(frame_case[frame]);
+    end
+    interval_last_frame = frame;
+  endfunction
+
+  task automatic check_intervals();
+    longint difference;
+    for (int i = 0; i < interval_status.size(); i++) begin
+      for (int j = i + 1; j < interval_status.size(); j++) begin
+        if (interval_case[i] != interval_case[j] || interval_status[i] != interval_status[j]) continue;
+        interval_pairs++;
+        difference = interval_cycles[j] - interval_cycles[i];
+        if (difference < 0) difference = -difference;
+        if (difference >= SYNDROME_PASS_CYCLES && difference <= SYNDROME_PASS_CYCLES + RUN_HANDOFF_CYCLES) begin
+          syndrome_pairs++;
+        end else if (difference != 0) begin
+          report_error($sformatf("%s frames of status 0x%07h took %0d and %0d cycles, not equal or one syndrome pass apart",
+                                 CASE_NAMES[interval_case[i]], interval_status[i], interval_cycles[i], interval_cycles[j]));
+        end
+      end
+    end
+    $display("frame intervals: %0d timed, %0d pairs of equal status, %0d one syndrome pass apart",
+             interval_status.size(), interval_pairs, syndrome_pairs);
+  endtask
+
+  // ==========================================================================
   // Input stream source
   // ==========================================================================
 
@@ -665,6 +721,7 @@ module addax_ldpc_tb;
     output_beats_in_frame++;
     if (dec_last) begin
       check_status_fields(dec_data);
+      note_interval(frame, dec_data);
       count_status(dec_data);
       output_beats_in_frame = 0;
       malformed_deadline = 0;
@@ -737,6 +794,7 @@ module addax_ldpc_tb;
     output_beats_in_frame = 0;
     malformed_deadline = 0;
     last_status_cycle = -1;
+    interval_last_frame = -1;
     core_reset_count++;
   endfunction
 
@@ -1024,6 +1082,9 @@ module addax_ldpc_tb;
     status_intervals = 0;
     malformed_bound_cycles = 0;
     core_reset_count = 0;
+    interval_check = 1'b0;
+    interval_pairs = 0;
+    syndrome_pairs = 0;
     bench_core_reset();
     core_reset_count = 0;
 
@@ -1139,8 +1200,10 @@ module addax_ldpc_tb;
     expected_cycles = iteration_cycles_value();
     watchdog_cycles = 2000 + 14000 * count;
     power_on_reset();
+    interval_check = 1'b1;
     run_frames(first, count);
     expect_status_count(count, "workload");
+    check_intervals();
 
     if (status_intervals == 0) report_error("workload gave no interval between status words");
     $display("FIGURE frame_cycles %0d", largest_status_interval);
@@ -1166,8 +1229,11 @@ module addax_ldpc_tb;
   task automatic test_cases(input string first_name, input string second_name, input longint cycles);
     watchdog_cycles = cycles;
     power_on_reset();
+    interval_check = 1'b1;
     run_case(first_name);
     if (second_name != "") run_case(second_name);
+    check_intervals();
+    if (syndrome_pairs == 0) report_error("no two frames of equal status were one syndrome pass apart");
     check_counters(test_name);
   endtask
 
@@ -1743,10 +1809,10 @@ module addax_ldpc_tb;
     names = '{"", "", ""};
     cycles = 0;
     case (test_name)
-      "search":    begin names = '{"search1", "search2", "search3"}; cycles = 160_000; end
+      "search":    begin names = '{"search1", "search2", "search3"}; cycles = 300_000; end
       "search1":   begin names[0] = "search1"; cycles = 40_000; end
-      "search2":   begin names[0] = "search2"; cycles = 80_000; end
-      "search3":   begin names[0] = "search3"; cycles = 40_000; end
+      "search2":   begin names[0] = "search2"; cycles = 140_000; end
+      "search3":   begin names[0] = "search3"; cycles = 70_000; end
       "exhausted": begin names[0] = "exhausted"; cycles = 160_000; end
       default:     ;
     endcase
