@@ -8,7 +8,6 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-8}
 mkdir -p build/ci
 status=0
 
@@ -34,9 +33,10 @@ function_pid=$!
 # ----------------------------------------------------------------------------
 # Flow through global placement, floorplan targets and early sign-off
 # ----------------------------------------------------------------------------
-if make place THREADS="$THREADS" > build/ci/flow.log 2>&1; then
-  python3 scripts/check_floorplan.py || status=1
-  signoff run signoff/addax_ldpc.toml --early build/flow/place/addax_ldpc.odb \
+# make place ends with scripts/check_floorplan.py on the placed database.
+if make place > build/ci/flow.log 2>&1; then
+  tail -20 build/ci/flow.log
+  signoff run signoff/addax_ldpc.toml --early build/flow/3_3_stitched.odb \
     --out build/signoff/ci-early 2>&1 | tee build/ci/early.log | tail -30
   grep -q "^SIGNOFF PARTIAL" build/ci/early.log || status=1
 else

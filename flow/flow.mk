@@ -1,0 +1,210 @@
+# ============================================================================
+# flow.mk  Synthesis, floorplan and placement of addax_ldpc
+# ============================================================================
+
+include flow/settings.mk
+
+FLOW_BUILD   ?= build/flow
+FLOW_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+FLOW_SDC     := constraints/$(FLOW_DESIGN)_func.sdc
+FLOW_SDCS    := constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift.sdc
+
+flow_keys    := $(FLOW_BUILD)/keys
+flow_logs    := $(FLOW_BUILD)/logs
+flow_reports := $(FLOW_BUILD)/reports
+
+# RTL: the list in design.json where it exists, else every file in rtl/
+FLOW_RTL = $(if $(wildcard design.json),$(shell python3 flow/design_files.py files),$(sort $(wildcard rtl/*.sv)))
+FLOW_RTL_INCLUDES = $(if $(wildcard design.json),$(shell python3 flow/design_files.py inc))
+
+# Every setting reaches the tools as an environment variable
+flow_settings := $(shell sed -n 's/^\([A-Z][A-Z0-9_]*\) *:=.*/\1/p' flow/settings.mk)
+flow_env = env $(foreach name,$(flow_settings) FLOW_BUILD FLOW_NETLIST FLOW_SDC,$(name)='$($(name))') \
+  FLOW_SRAM_LIBS_SLOW='$(flow_sram_slow)' FLOW_SRAM_LIBS_FAST='$(flow_sram_fast)'
+flow_tools = $(shell openroad -version 2>/dev/null) $(shell yosys -V 2>/dev/null)
+
+OPENROAD := openroad -no_splash -exit
+OPENROAD_PYTHON := openroad -python -exit
+
+# ----------------------------------------------------------------------------
+# Content keys
+# ----------------------------------------------------------------------------
+# A step's key holds the hashes of its inputs, its settings and the tool
+# versions. The key file is rewritten only when that content changes, and
+# each output depends on its key alone, so dates never start a rerun.
+flow_values = $(foreach name,$(filter $(1) KIT_% FLOW_%,$(flow_settings)),$(name)=$($(name)))
+
+define flow_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) ; echo '$(strip $(call flow_values,$(1)) $(2))' ; echo '$(flow_tools)' ; } > $@.new
+	@if cmp -s $@.new $@ ; then rm -f $@.new ; else mv -f $@.new $@ ; echo "flow: $(basename $(@F)) inputs changed" ; fi
+endef
+
+# A step writes its output under a temporary name and keeps its log
+flow_log = $(flow_logs)/$(if $(3),$(3),$(basename $(@F))).log
+flow_tmp = $(@D)/tmp.$(@F)
+
+define flow_step
+	@mkdir -p $(@D) $(flow_logs)
+	@echo "flow: $(if $(3),$(3),$(basename $(@F)))"
+	@rm -f $(flow_tmp)
+	@$(flow_env) FLOW_IN=$(2) FLOW_OUT=$(flow_tmp) $(1) > $(flow_log) 2>&1 || \
+	  { tail -n 40 $(flow_log) ; echo "flow: failed, log in $(flow_log)" ; exit 1 ; }
+	@mv -f $(flow_tmp) $@
+endef
+
+.PHONY: FORCE synth floorplan place place-detail place-report check-floorplan flow-env
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FLOW_BUILD)/synth/$(FLOW_DESIGN).v
+
+$(flow_keys)/synth.key: $(FLOW_RTL) $(wildcard design.json) flow/synth.tcl $(KIT_LIB_SLOW) $(KIT_SRAM_LIBS) FORCE
+	$(call flow_key,SYNTH_%,$(FLOW_RTL_INCLUDES))
+
+$(FLOW_BUILD)/synth/$(FLOW_DESIGN).v: $(flow_keys)/synth.key
+	$(call flow_step,SYNTH_FILES='$(FLOW_RTL)' SYNTH_INCLUDES='$(FLOW_RTL_INCLUDES)' yosys -c flow/synth.tcl,,1_synth)
+
+# ----------------------------------------------------------------------------
+# Run-time SRAM views
+# ----------------------------------------------------------------------------
+# Each corner gets its own copy, renamed so that both can be loaded, and
+# without the 0.04 ns pin transition limit that stops repair at the slow
+# corner. The SDC's limit applies instead.
+flow_sram_slow := $(foreach sram,$(KIT_SRAMS),$(FLOW_BUILD)/lib/$(sram)_slow.lib)
+flow_sram_fast := $(foreach sram,$(KIT_SRAMS),$(FLOW_BUILD)/lib/$(sram)_fast.lib)
+
+$(flow_keys)/lib.key: $(KIT_SRAM_LIBS) flow/flow.mk FORCE
+	$(call flow_key,KIT_%)
+
+$(flow_sram_slow) $(flow_sram_fast) &: $(flow_keys)/lib.key
+	@mkdir -p $(FLOW_BUILD)/lib
+	@for sram in $(KIT_SRAMS) ; do \
+	  for corner in slow fast ; do \
+	    sed -e '/max_transition *: *0\.04 *;/d' -e "s/^\( *library *(\)\([^)]*\))/\1\2_$$corner)/" \
+	      $(KIT_SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(FLOW_BUILD)/lib/$${sram}_$$corner.lib ; \
+	  done ; \
+	done
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+floorplan: $(FLOW_BUILD)/2_7_pdn.odb
+
+$(flow_keys)/2_1_netlist.key: $(FLOW_NETLIST) flow/netlist.tcl flow/corners.tcl $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) \
+  $(KIT_LIB_SLOW) $(KIT_LIB_FAST) $(flow_sram_slow) $(flow_sram_fast) FORCE
+	$(call flow_key,NONE)
+$(FLOW_BUILD)/2_1_netlist.odb: $(flow_keys)/2_1_netlist.key
+	$(call flow_step,$(OPENROAD) flow/netlist.tcl,)
+
+$(flow_keys)/2_2_scan.key: $(FLOW_BUILD)/2_1_netlist.odb flow/scan_replace.py FORCE
+	$(call flow_key,NONE)
+$(FLOW_BUILD)/2_2_scan.odb: $(flow_keys)/2_2_scan.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/scan_replace.py $(FLOW_BUILD)/2_1_netlist.odb $(flow_tmp),)
+
+$(flow_keys)/2_3_outline.key: $(FLOW_BUILD)/2_2_scan.odb flow/outline.tcl FORCE
+	$(call flow_key,FP_%)
+$(FLOW_BUILD)/2_3_outline.odb: $(flow_keys)/2_3_outline.key
+	$(call flow_step,$(OPENROAD) flow/outline.tcl,$(FLOW_BUILD)/2_2_scan.odb)
+
+$(flow_keys)/2_4_macros.key: $(FLOW_BUILD)/2_3_outline.odb flow/place_macros.py flow/macros.py FORCE
+	$(call flow_key,FP_%)
+$(FLOW_BUILD)/2_4_macros.odb: $(flow_keys)/2_4_macros.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/place_macros.py $(FLOW_BUILD)/2_3_outline.odb $(flow_tmp),)
+
+$(flow_keys)/2_5_pins.key: $(FLOW_BUILD)/2_4_macros.odb flow/place_pins.py flow/macros.py FORCE
+	$(call flow_key,FP_%)
+$(FLOW_BUILD)/2_5_pins.odb: $(flow_keys)/2_5_pins.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/place_pins.py $(FLOW_BUILD)/2_4_macros.odb $(flow_tmp),)
+
+$(flow_keys)/2_6_taps.key: $(FLOW_BUILD)/2_5_pins.odb flow/taps.tcl FORCE
+	$(call flow_key,FP_HALO TAP_%)
+$(FLOW_BUILD)/2_6_taps.odb: $(flow_keys)/2_6_taps.key
+	$(call flow_step,$(OPENROAD) flow/taps.tcl,$(FLOW_BUILD)/2_5_pins.odb)
+
+$(flow_keys)/2_7_pdn.key: $(FLOW_BUILD)/2_6_taps.odb flow/pdn.tcl FORCE
+	$(call flow_key,FP_HALO PDN_%)
+$(FLOW_BUILD)/2_7_pdn.odb: $(flow_keys)/2_7_pdn.key
+	$(call flow_step,$(OPENROAD) flow/pdn.tcl,$(FLOW_BUILD)/2_6_taps.odb)
+
+# ----------------------------------------------------------------------------
+# Global placement, scan chains and the CI checks
+# ----------------------------------------------------------------------------
+# place is the CI target: it fails on an unconstrained endpoint, an SDC
+# object that matches nothing, an illegal macro or an unconnected supply.
+place: $(FLOW_BUILD)/3_4_checked.ok
+
+flow_timing_inputs := flow/corners.tcl flow/timing_setup.tcl $(FLOW_SDCS) $(KIT_LIB_SLOW) $(KIT_LIB_FAST) $(flow_sram_slow) $(flow_sram_fast)
+
+$(flow_keys)/3_1_registers.key: $(FLOW_BUILD)/2_7_pdn.odb flow/read_registers.py flow/macros.py FORCE
+	$(call flow_key,FP_HALO)
+$(FLOW_BUILD)/3_1_registers.odb: $(flow_keys)/3_1_registers.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/read_registers.py $(FLOW_BUILD)/2_7_pdn.odb $(flow_tmp),)
+
+$(flow_keys)/3_2_global.key: $(FLOW_BUILD)/3_1_registers.odb flow/global_place.tcl $(flow_timing_inputs) FORCE
+	$(call flow_key,GPL_% ROUTE_%)
+$(FLOW_BUILD)/3_2_global.odb: $(flow_keys)/3_2_global.key
+	$(call flow_step,$(OPENROAD) flow/global_place.tcl,$(FLOW_BUILD)/3_1_registers.odb)
+
+$(flow_keys)/3_3_stitched.key: $(FLOW_BUILD)/3_2_global.odb flow/scan_stitch.py FORCE
+	$(call flow_key,SCAN_%)
+$(FLOW_BUILD)/3_3_stitched.odb: $(flow_keys)/3_3_stitched.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/scan_stitch.py $(FLOW_BUILD)/3_2_global.odb $(flow_tmp),)
+
+flow_checks := $(flow_reports)/check_func.rpt $(flow_reports)/check_shift.rpt $(flow_reports)/check_floorplan.rpt
+
+$(flow_keys)/3_4_checked.key: $(FLOW_BUILD)/3_3_stitched.odb flow/check_place.tcl scripts/check_floorplan.py $(flow_timing_inputs) FORCE
+	$(call flow_key,FP_% SCAN_% ROUTE_% PDN_%)
+$(flow_reports)/check_%.rpt: $(flow_keys)/3_4_checked.key
+	$(call flow_step,$(if $(filter floorplan,$*),$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/3_3_stitched.odb --settings flow/settings.mk --report $(flow_tmp),FLOW_MODE=$* $(OPENROAD) flow/check_place.tcl),$(FLOW_BUILD)/3_3_stitched.odb)
+$(FLOW_BUILD)/3_4_checked.ok: $(flow_checks)
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+place-detail: $(FLOW_BUILD)/4_3_placed.odb
+
+$(flow_keys)/4_1_trees.key: $(FLOW_BUILD)/3_3_stitched.odb flow/fanout_trees.py FORCE
+	$(call flow_key,TREE_%)
+$(FLOW_BUILD)/4_1_trees.odb: $(flow_keys)/4_1_trees.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/fanout_trees.py $(FLOW_BUILD)/3_3_stitched.odb $(flow_tmp),)
+
+$(flow_keys)/4_2_repaired.key: $(FLOW_BUILD)/4_1_trees.odb flow/repair.tcl $(flow_timing_inputs) FORCE
+	$(call flow_key,REPAIR_% ROUTE_%)
+$(FLOW_BUILD)/4_2_repaired.odb: $(flow_keys)/4_2_repaired.key
+	$(call flow_step,$(OPENROAD) flow/repair.tcl,$(FLOW_BUILD)/4_1_trees.odb)
+
+$(flow_keys)/4_3_placed.key: $(FLOW_BUILD)/4_2_repaired.odb flow/detail_place.tcl FORCE
+	$(call flow_key,NONE)
+$(FLOW_BUILD)/4_3_placed.odb: $(flow_keys)/4_3_placed.key
+	$(call flow_step,$(OPENROAD) flow/detail_place.tcl,$(FLOW_BUILD)/4_2_repaired.odb)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+flow_placed_reports := $(flow_reports)/timing.rpt $(flow_reports)/placement.rpt $(flow_reports)/clock_trial.rpt \
+  $(flow_reports)/placed.png
+
+place-report: $(flow_placed_reports)
+
+$(flow_keys)/reports.key: $(FLOW_BUILD)/4_3_placed.odb flow/report.tcl flow/report_placement.py flow/report_clock_trial.tcl flow/macros.py flow/picture.tcl $(flow_timing_inputs) FORCE
+	$(call flow_key,ROUTE_% FP_% REPORT_%)
+$(flow_reports)/timing.rpt: $(flow_keys)/reports.key
+	$(call flow_step,$(OPENROAD) flow/report.tcl,$(FLOW_BUILD)/4_3_placed.odb)
+$(flow_reports)/placement.rpt: $(flow_keys)/reports.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/report_placement.py $(FLOW_BUILD)/4_3_placed.odb $(flow_tmp),)
+$(flow_reports)/clock_trial.rpt: $(flow_keys)/reports.key
+	$(call flow_step,$(OPENROAD) flow/report_clock_trial.tcl,$(FLOW_BUILD)/4_3_placed.odb)
+$(flow_reports)/placed.png: $(flow_keys)/reports.key
+	$(call flow_step,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl,$(FLOW_BUILD)/4_3_placed.odb)
+
+check-floorplan: $(FLOW_BUILD)/4_3_placed.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/4_3_placed.odb --settings flow/settings.mk
+
+# Settings as shell exports, for running a step by hand
+flow-env:
+	@$(foreach name,$(flow_settings) FLOW_BUILD FLOW_NETLIST FLOW_SDC,echo "export $(name)='$($(name))'" ;) \
+	echo "export FLOW_SRAM_LIBS_SLOW='$(flow_sram_slow)'" ; echo "export FLOW_SRAM_LIBS_FAST='$(flow_sram_fast)'"

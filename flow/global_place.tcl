@@ -1,0 +1,35 @@
+# ============================================================================
+# global_place.tcl  Tie cells and global placement
+# ============================================================================
+
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(FLOW_IN)
+source flow/timing_setup.tcl
+
+# One tie cell for each constant pin, next to it
+foreach port {LO HI} {
+  repair_tie_fanout -separation 5 $::env(KIT_TIE_CELL)/$port
+}
+
+set options [list -density $::env(GPL_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+if {$::env(GPL_ROUTABILITY)} {
+  lappend options -routability_driven
+}
+global_placement {*}$options
+
+# The SRAM read registers were held at their pins; legalization may now
+# move them by a site or two
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[odb::dbBoolProperty_find $inst flow_read_register] ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+global_connect
+report_design_area
+
+write_db $::env(FLOW_OUT)

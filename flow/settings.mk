@@ -1,0 +1,139 @@
+# ============================================================================
+# settings.mk  Flow settings of addax_ldpc
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+FLOW_DESIGN     := addax_ldpc
+FLOW_THREADS    := 8
+
+KIT_PLATFORM    := $(FLOW_HOME)/platforms/sky130hd
+KIT_TECH_LEF    := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+KIT_CELL_LEF    := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+KIT_LIB_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_LIB_SLOW    := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+KIT_LIB_FAST    := $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+KIT_SRAM_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_SRAMS       := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+KIT_SRAM_LEFS   := $(foreach sram,$(KIT_SRAMS),$(KIT_SRAM_DIR)/lef/$(sram).lef)
+KIT_SRAM_LIBS   := $(foreach sram,$(KIT_SRAMS),$(KIT_SRAM_DIR)/lib/$(sram)_TT_1p8V_25C.lib)
+KIT_SITE        := unithd
+KIT_TAP_CELL    := sky130_fd_sc_hd__tapvpwrvgnd_1
+KIT_TIE_CELL    := sky130_fd_sc_hd__conb_1
+KIT_BUFFER      := sky130_fd_sc_hd__buf_4
+KIT_DONT_USE    := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+                   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# ABC maps for delay against the slow corner, with arithmetic left to ABC
+# rather than to the kit's full-adder cells. The target leaves room in the
+# 13.333 ns period for clock-to-output, setup, uncertainty, the late derate
+# and wires.
+SYNTH_DELAY_PS  := 8000
+SYNTH_DRIVER    := sky130_fd_sc_hd__buf_2
+SYNTH_LOAD_FF   := 10
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Core from 45% utilization of every instance, macros and scan flops
+# included, at 1.4:1. FP_CORE_WIDTH and FP_CORE_HEIGHT fix it at RTL freeze.
+# Repair buffers may raise the figure to FP_UTILIZATION_MAX.
+FP_UTILIZATION      := 0.45
+FP_UTILIZATION_MAX  := 0.48
+FP_ASPECT           := 1.4
+FP_CORE_WIDTH       :=
+FP_CORE_HEIGHT      :=
+FP_MARGIN_X         := 19.78
+FP_MARGIN_ROWS      := 7
+FP_MACRO_TOP_PITCH  := 6.9
+FP_MACRO_TOP_OFFSET := 0.8
+
+# Macro arrangement, x from the core's west edge
+FP_CSTATE_X         := 780
+FP_POST_X           := 1520
+FP_CHANNEL          := 60
+FP_WRITE_STRIP      := 60
+FP_HALO             := 6
+
+# Pins: met3 on the west and east edges, met2 on the south edge
+FP_PIN_LAYER_WEST_EAST := met3
+FP_PIN_LAYER_SOUTH     := met2
+FP_PIN_TRACKS          := 4
+FP_PIN_DEPTH           := 1.0
+
+TAP_DISTANCE        := 14
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Static drop, per rail, against 2% of 1.80 V = 36 mV. The load is 5 mW for
+# each of the ten macros and about 50 mW of logic, 56 mA in all. The met5
+# straps are taken as fed only at the west and east edges, where a chip grid
+# on the same layer can join them; sign-off feeds them along their length
+# and reads less.
+#
+# met5, horizontal, 3,030 um long, 0.0285 ohm/sq. A strap carries the band
+# of height P5 that it crosses. The worst band is a macro row: four macros in
+# 416 um give 27 uA per um of height, so 30 uA/um is taken. With a uniform
+# load fed at both ends the drop is I R / 8:
+#   30e-6 * P5 * 0.0285 * 3030 / (8 * w5) = 3.24e-4 * P5 / w5 volts
+# A share of 24 mV allows P5 / w5 <= 74. With w5 = 3.2 um a pitch of
+# 108.8 um (32 met5 tracks) gives 11 mV and crosses every macro's supply
+# stripes with at least three straps of each net.
+#
+# met4, vertical, 0.047 ohm/sq, between met5 straps 108.8 um apart, at a
+# local logic load of 0.1 uA/um2:
+#   1e-7 * P4 * (0.047 / w4) * 108.8^2 / 8 = 0.18 mV at P4 = 40.8, w4 = 1.6
+# met1 rails, 0.48 um, 0.125 ohm/sq, each serving 5.44 um of rows:
+#   1e-7 * 5.44 * (0.125 / 0.48) * P4^2 / 8 = 0.03 mV at P4 = 40.8
+# The drop is about 11 mV (0.6%) in all. The met4 pitch is set by the
+# channels instead: with VDD and VSS half a pitch apart, any row of 42.4 um
+# or more meets both, and the narrowest channel rows are 45 um.
+PDN_RAIL_WIDTH  := 0.48
+PDN_MET4_WIDTH  := 1.6
+PDN_MET4_PITCH  := 40.8
+PDN_MET4_OFFSET := 10.2
+PDN_MET5_WIDTH  := 3.2
+PDN_MET5_PITCH  := 108.8
+PDN_MET5_OFFSET := 27.2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The logic fills about a tenth of the free area, so the target density
+# groups each unit's cells rather than spreading them across the core.
+GPL_DENSITY          := 0.55
+GPL_TIMING_DRIVEN    := 0
+GPL_ROUTABILITY      := 0
+
+# Scan chains are stitched after global placement along bands of this height
+SCAN_CORE_CHAINS     := 7
+SCAN_CFG_CHAINS      := 1
+SCAN_BAND_UM         := 40
+
+# Signals on met1 to met4; met5 carries power only
+ROUTE_SIGNAL_LAYERS  := met1-met4
+ROUTE_CLOCK_LAYERS   := met3-met4
+ROUTE_ADJUSTMENTS    := met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# Nets with more loads than the limit (scan enable, synchronized resets,
+# rotation selects) get a tree of clusters before repair
+TREE_FANOUT_LIMIT    := 64
+TREE_GROUP           := 24
+TREE_BUFFER          := sky130_fd_sc_hd__buf_8
+
+# Placement repair, in percent of the free area
+REPAIR_SETUP_MARGIN  := 0.0
+REPAIR_MAX_UTIL      := 60
+REPAIR_TNS           := 100
+REPAIR_SLEW_MARGIN   := 15
+REPAIR_CAP_MARGIN    := 15
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+REPORT_PICTURE_WIDTH := 800

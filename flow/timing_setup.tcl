@@ -1,0 +1,21 @@
+# ============================================================================
+# timing_setup.tcl  Views, constraints and parasitic estimates
+# ============================================================================
+
+source flow/corners.tcl
+
+# Signal wires are estimated on met2 and met3, where most of them run
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock  -layers {met3 met4}
+
+# The flow times with scan_en and test_mode free, so that shift paths are
+# repaired too. The sign-off modes hold them by case analysis.
+read_sdc $::env(FLOW_SDC)
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+set_dont_use $::env(KIT_DONT_USE)
+
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}

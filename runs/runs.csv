@@ -1,0 +1,6 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc_count,area_um2
+place01,global placement timing-driven (stopped after 11 min),,,,,,
+place01,repair_design on wirelength-driven placement (flow view),-23.810,,,,,
+place01,repair_design with fanout trees (flow view),-4.213,-430.200,,,,
+place02,detailed placement with read registers at their pins,0.004,0.000,0.064,0,,2953300
+place03,detailed placement with ABC buffers removed,0.008,0.000,0.063,0,,2965709

@@ -28,7 +28,7 @@ that gave it; runs/ keeps the records.
 | Bench runs (12) | all pass, under 40 s | all pass, 27 s in signoff | `signoff --only lock,design,bench` |
 | Line and branch coverage | 90% | passes | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | 27 of 30 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | passes | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | 16 of 20 | `signoff --only mutants` |
 | Setup at ss_100C_1v60, placed | WNS no worse than -0.67 ns at placement | see runs/ | flow `make place` |
 | Starting utilization | 45% | 45.3% | flow floorplan |
 | Static IR drop | 2% per rail | not run | |
