@@ -161,30 +161,31 @@ test or run.
 
 The state of each covering test or run at the trial netlist is listed below.
 
-====== =========================================================================
-ID     State
-====== =========================================================================
-R1     model schedule check passes and fails on a dropped hold; RTL assertions
-       fire on broken tables in the layer engine unit bench; bench bit-exact
-R2     schedule has no word hazard; the RTL scoreboard fires on swapped edges
-       in the unit bench; bench bit-exact
-R3     bench run search1 passes with both frames; the model shows that a flip
-       against the restored value would change their status words
-R4     bench run exhausted passes (16 hypotheses, lists done, no candidates)
-R5     bench runs malformed and reset_core pass
-R6     bench runs reset_core, reset_cfg and reset_both pass; the port unit
-       bench sweeps 80 start offsets for each reset
-R7     not yet run (full sign-off)
-R8     dout-to-register distances recorded at the trial placement (runs/);
-       electrical check of the full sign-off not yet run
-R9     CI flow supply check at placement; grid and macros checks not yet run
-R10    density by region recorded at the trial placement (runs/)
-R11    model packing check passes and fails on stream order; bench workload
-       frame_cycles 10,904
-S1     bench run convergence passes with case1_root
-S2     bench run backpressure passes with random dec_ready and long stalls
-S3     llr_ready timed at placement with 2.72 ns of slack, ideal clocks
-       (runs/); the clocks check of the full sign-off not yet run
-S4     bench reset runs at 320 ns pass; the port unit bench shows repeated
-       reads at 120 ns and none from 140 ns
-====== =========================================================================
+=== =======================================================================
+ID  State
+=== =======================================================================
+R1  model schedule check passes and fails on a dropped hold; RTL assertions
+    fire on broken tables in the layer engine unit bench; bench bit-exact
+R2  schedule has no word hazard; the RTL scoreboard fires on swapped edges
+    in the unit bench; bench bit-exact
+R3  bench run search1 passes with both frames; the model shows that a flip
+    against the restored value would change their status words
+R4  bench run exhausted passes (16 hypotheses, lists done, no candidates)
+R5  bench runs malformed and reset_core pass
+R6  bench runs reset_core, reset_cfg and reset_both pass; the port unit
+    bench sweeps 80 start offsets for each reset
+R7  not yet run (full sign-off)
+R8  dout-to-register distances recorded at the trial placement (runs/);
+    electrical check of the full sign-off not yet run
+R9  CI flow supply check at placement; grid and macros checks not yet run
+R10 density by region recorded at the trial placement (runs/)
+R11 model packing check passes and fails on stream order; bench workload
+    frame_cycles 10,904
+S1  bench run convergence passes with case1_root
+S2  bench run backpressure passes with random dec_ready and long stalls
+S3  llr_ready timed at placement: 2.535 ns of slack with ideal clocks and
+    2.061 ns with a trial clock tree, whose port registers arrive within
+    0.142 ns of the mean (runs/place04); clocks check not yet run
+S4  bench reset runs at 320 ns pass; the port unit bench shows repeated
+    reads at 120 ns and none from 140 ns
+=== =======================================================================

@@ -469,7 +469,7 @@ Output with CRC check            147 cycles    frame engine unit bench
 Candidate selection, 16 checks   509 cycles    frame engine unit bench
 Frame interval, 20 iterations    10,904 cycles bench run workload
 Exhausted search, 16 hypotheses  51,220 cycles frame engine unit bench
-First synthesis, LANES = 16      31,317 cells  flow synthesis, macros included
+Synthesis, LANES = 16            31,909 cells  flow synthesis, macros included
 ================================ ============= ==================================
 
 The frame interval leaves 1,096 cycles of margin against 12,000. A failing

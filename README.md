@@ -13,10 +13,15 @@ ff).
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete at full size, and the design is placed on its
-designed floorplan. Clock tree, routing, GDS and the full sign-off run are
-not done yet.
+The design is **not signed off**. Closed: the RTL, the reference model and
+the testbench at full size, the function checks of the sign-off tool (lock,
+design, bench, coverage, mutants), the constraints by mode, and the flow
+through detailed placement on the designed floorplan, where setup and hold
+are met with ideal clocks. Open: the clock tree, routing, GDS, the full
+sign-off run in both modes, gate-level simulation, equivalence, crossings,
+IR drop, the clock-routing report, the project's own scan and four-state
+scripts, and RTL freeze. The figures below come from commit e33ead3 and its
+runs.
 
 Targets against measured results are listed below. Each figure names the run
 that gave it; runs/ keeps the records.
@@ -29,17 +34,21 @@ that gave it; runs/ keeps the records.
 | Line and branch coverage | 90% | passes | `signoff --only coverage` |
 | Mutants, all modules | 26 of 30 | 27 of 30 | `signoff --only mutants` |
 | Mutants, control logic | 14 of 20 | 16 of 20 | `signoff --only mutants` |
-| Setup at ss_100C_1v60, placed | WNS no worse than -0.67 ns at placement | see runs/ | flow `make place` |
-| Starting utilization | 45% | 45.3% | flow floorplan |
-| Static IR drop | 2% per rail | not run | |
-| Max transition | 0.75 ns data, 0.40 ns clock | not met at placement (see runs/) | |
+| Setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns at this stage | +0.008 ns, TNS 0 | runs/place03 (`make place-detail`) |
+| Hold at ff_n40C_1v95, placed, ideal clocks | 0 ns | +0.063 ns | runs/place03 |
+| Global-route overflow at placement | 0 | 0 | runs/place03 |
+| Starting utilization | 45% | 45.2% (46.8% after repair) | runs/place03 |
+| Static IR drop | 2% per rail | not run (hand estimate 0.6%, flow/settings.mk) | |
+| Max transition | 0.75 ns data, 0.40 ns clock | one data net at 0.78 ns at placement | runs/place03 |
 | Clock routing on met3/met4 at double width and spacing | script report | not run (no clock tree yet) | |
 
 ## Size
 
-The first synthesis of the full RTL with LANES = 16 gave 31,317 cells
-including the ten macros (about 300,000 um2 of standard cells). LANES = 8
-would give fewer cells, so 16 is the legal value nearest the planned 36,000.
+The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
+macros, about 29,600 standard cells without buffers, ties and macros (flow
+synthesis at this commit). LANES = 8 would halve the check lanes and move the
+count further from the planned 36,000, so LANES stays 16. The placed die is
+2,995.52 x 2,137.92 um with a core of 2,955.96 x 2,099.84 um.
 
 ## Using it
 
