@@ -60,7 +60,7 @@ It runs the model's self-checks, the sign-off tool's function checks
 (`lock`, `design`, `bench`, `mutants`), the flow through global placement with
 the floorplan check, and the early sign-off on the placed database. Other
 targets are `make bench` (the twelve testbench runs), `make cases` (regenerate
-the test frames), `make place` (the flow through detailed placement) and
+the test frames), `make place` (the flow through global placement with its checks), `make place-detail` (repair and detailed placement), `make place-report` (timing, density and the layout picture) and
 `make model`.
 
 ## Tools
