@@ -23,6 +23,8 @@ if ! cmp -s rtl/schedule_rom.sv build/ci/schedule_rom.committed.sv; then
   status=1
 fi
 
+python3 scripts/check_sdc_derate.py || status=1
+
 # ----------------------------------------------------------------------------
 # Sign-off function checks, in the background
 # ----------------------------------------------------------------------------
