@@ -28,7 +28,7 @@ python3 scripts/check_sdc_derate.py || status=1
 # ----------------------------------------------------------------------------
 # Sign-off function checks, in the background
 # ----------------------------------------------------------------------------
-signoff run signoff/addax_ldpc.toml --only lock,design,bench,mutants \
+signoff run signoff/addax_ldpc.toml --only lock,design,bench,coverage,mutants \
   -j 6 --out build/signoff/ci-function > build/ci/function.log 2>&1 &
 function_pid=$!
 

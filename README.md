@@ -30,10 +30,10 @@ that gave it; runs/ keeps the records.
 |---|---|---|---|
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,904 cycles | bench workload, commit of this README |
 | Iteration interval | 560 cycles (plan 540) | 516 cycles | schedule generator and bench workload |
-| Bench runs (12) | all pass, under 40 s | all pass, 27 s in signoff | `signoff --only lock,design,bench` |
-| Line and branch coverage | 90% | passes | `signoff --only coverage` |
-| Mutants, all modules | 26 of 30 | 27 of 30 | `signoff --only mutants` |
-| Mutants, control logic | 14 of 20 | 16 of 20 | `signoff --only mutants` |
+| Bench runs (12) | all pass, under 40 s | all pass, 12.3 s of simulation | `signoff --only lock,design,bench` |
+| Line and branch coverage | 90% each | 99.6% lines, 99.3% branches | `signoff --only coverage` |
+| Mutants, all modules | 26 of 30 | 27 of 30 (90%) | `signoff --only mutants` |
+| Mutants, control logic | 14 of 20 | 16 of 20 (80%) | `signoff --only mutants` |
 | Setup at ss_100C_1v60, placed, ideal clocks | WNS no worse than -0.67 ns at this stage | +0.008 ns, TNS 0 | runs/place03 (`make place-detail`) |
 | Hold at ff_n40C_1v95, placed, ideal clocks | 0 ns | +0.063 ns | runs/place03 |
 | Global-route overflow at placement | 0 | 0 | runs/place03 |
@@ -57,7 +57,7 @@ The test command, which continuous integration runs, is:
     make ci
 
 It runs the model's self-checks, the sign-off tool's function checks
-(`lock`, `design`, `bench`, `mutants`), the flow through global placement with
+(`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through global placement with
 the floorplan check, and the early sign-off on the placed database. Other
 targets are `make bench` (the twelve testbench runs), `make cases` (regenerate
 the test frames), `make place` (the flow through global placement with its checks), `make place-detail` (repair and detailed placement), `make place-report` (timing, density and the layout picture) and
