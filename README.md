@@ -20,8 +20,9 @@ through detailed placement on the designed floorplan, where setup and hold
 are met with ideal clocks. Open: the clock tree, routing, GDS, the full
 sign-off run in both modes, gate-level simulation, equivalence, crossings,
 IR drop, the clock-routing report, the project's own scan and four-state
-scripts, and RTL freeze. The figures below come from commit e33ead3 and its
-runs.
+scripts, and RTL freeze. The placement figures below come from the flow at
+commit e33ead3 and the function figures from the sign-off run at commit
+e28d8db; the RTL is the same in both.
 
 Targets against measured results are listed below. Each figure names the run
 that gave it; runs/ keeps the records.
