@@ -36,10 +36,44 @@ chformal -remove
 # The clock gate cell is instantiated in the RTL and must survive as it is
 setattr -set keep 1 t:sky130_fd_sc_hd__sdlclkp_*
 
+# Element widths of the register arrays
+set arrays [regexp -all -inline {memory (?:width (\d+) )?size \d+ \\(\S+)} [yosys tee -q -s result.string dump m:*]]
+
 synth -top $top -flatten -noabc
 
 # Flops keep the names of the registers they hold
 splitnets
+
+# memory_share packs neighbouring elements of an array into one wide word,
+# which memory_map names by word (token_word[0][10] holds token_word[1][2]).
+# Each bit is renamed after its element, through a temporary name because
+# both numberings use the same names.
+set words [dict create]
+foreach wire [split [yosys tee -q -s result.string select -list w:*] \n] {
+  if {[regexp {^[^/]+/(.+)\[(\d+)\]\[(\d+)\]$} $wire - array word bit]} {
+    dict lappend words $array $word $bit
+  }
+}
+set renames {}
+foreach {- width array} $arrays {
+  if {$width eq ""} { set width 1 }
+  if {![dict exists $words $array]} { continue }
+  set packed 0
+  foreach {word bit} [dict get $words $array] { set packed [expr {max($packed, $bit + 1)}] }
+  set factor [expr {$packed / $width}]
+  if {$factor < 2} { continue }
+  foreach {word bit} [dict get $words $array] {
+    set element "$array\[[expr {$word * $factor + $bit / $width}]\]"
+    if {$width > 1} { append element "\[[expr {$bit % $width}]\]" }
+    lappend renames "$array\[$word\]\[$bit\]" $element
+  }
+}
+yosys cd $top
+foreach {old new} $renames { yosys tee -q rename $old $new.packed }
+foreach {old new} $renames { yosys tee -q rename $new.packed $new }
+yosys cd ..
+yosys log "Array bits renamed after their elements: [expr {[llength $renames] / 2}]"
+
 yosys rename -wire {t:$_*DFF*}
 opt_clean -purge
 

@@ -12,3 +12,4 @@ route01,after antenna repair and trunk rule (routed estimate),-0.710,,-0.190,0,,
 route02,detailed route (stopped in iteration 9; not converged),,,,0,1155,
 route03,trial a: detailed-placement padding (routed estimate),-1.410,-235.720,-1.310,1796,,
 route03,trial b: global and detailed padding (routed estimate),-0.660,-35.920,-0.300,0,,
+check05,register names of packed arrays (rtl check on synthesized netlist),,,,,,
