@@ -161,6 +161,8 @@ CASES = {
         (30037, 2.0, ["exhausted16"], "good"),
         (30004, 2.0, ["exhausted_lists"], "good"),
         (30001, 2.0, ["no_candidates"], "good"),
+        # every root candidate is pruned, so the depth-1 list ends after eight
+        (70142, 2.0, ["exhausted_lists"], "good"),
     ]),
     "malformed": (control_word(20, 1, 0), [
         (410, 3.0, ["malformed"], "short"),

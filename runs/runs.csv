@@ -13,3 +13,4 @@ route02,detailed route (stopped in iteration 9; not converged),,,,0,1155,
 route03,trial a: detailed-placement padding (routed estimate),-1.410,-235.720,-1.310,1796,,
 route03,trial b: global and detailed padding (routed estimate),-0.660,-35.920,-0.300,0,,
 check05,register names of packed arrays (rtl check on synthesized netlist),,,,,,
+function02,mutant survivors: frame list_end and unit checks (signoff --only mutants),,,,,,

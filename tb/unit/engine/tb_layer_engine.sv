@@ -84,6 +84,23 @@ module tb_layer_engine;
   end
 
   // --------------------------------------------------------------------------
+  // Lane clock gate
+  // --------------------------------------------------------------------------
+
+  // The check lanes idle between runs, so their gated clock may pulse only
+  // at an edge whose preceding low phase had run_busy high.
+  logic   busy_in_low_phase = 1'b0;
+  longint lane_pulses = 0;
+  longint idle_lane_pulses = 0;
+
+  always @(negedge clk) busy_in_low_phase = run_busy;
+
+  always @(posedge u_dut.lane_clk) begin
+    lane_pulses++;
+    if (!busy_in_low_phase) idle_lane_pulses++;
+  end
+
+  // --------------------------------------------------------------------------
   // Frame-side access
   // --------------------------------------------------------------------------
 
@@ -255,6 +272,16 @@ module tb_layer_engine;
       $display("syndrome pass: %0d unsatisfied, %0d cycles from run_start to run_done", unsat_count, run_cycles);
       read_posteriors();
       compare_posteriors("after syndrome pass");
+    end
+
+    $display("lane clock pulses %0d, %0d of them while idle", lane_pulses, idle_lane_pulses);
+    if (idle_lane_pulses != 0) begin
+      $display("FAIL lane clock pulsed %0d times while the engine was idle", idle_lane_pulses);
+      errors++;
+    end
+    if (lane_pulses == 0) begin
+      $display("FAIL lane clock never pulsed");
+      errors++;
     end
 
     // same layout as the model's result.txt, less the frame parameters

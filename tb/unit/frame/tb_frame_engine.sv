@@ -402,6 +402,7 @@ module tb_frame_engine #(
     run_case(cases_dir, "exhausted", 100);
     run_case(cases_dir, "malformed", 100);
     run_case(frame_cases_dir, "crc_prune", 100);
+    run_case(frame_cases_dir, "list_end", 100);
     run_case(cases_dir, "workload", 40);
     run_case(cases_dir, "search3", 30);
     run_case(cases_dir, "exhausted", 50);
@@ -411,7 +412,7 @@ module tb_frame_engine #(
     if (errors != 0) begin
       $fatal(1, "FAIL tb_frame_engine: %0d errors", errors);
     end
-    $display("PASS tb_frame_engine (%0s engine): 14 case runs against the model's expected output", REAL_ENGINE ? "RTL" : "behavioural");
+    $display("PASS tb_frame_engine (%0s engine): 15 case runs against the model's expected output", REAL_ENGINE ? "RTL" : "behavioural");
     $finish;
   end
 
