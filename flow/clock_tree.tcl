@@ -42,6 +42,7 @@ foreach clock {core_clk cfg_clk} {
 repair_clock_nets
 set_propagated_clock [all_clocks]
 
+set_placement_padding -global -left $::env(DPL_PADDING) -right $::env(DPL_PADDING)
 set_placement_padding -masters $::env(KIT_TIE_CELL) -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement

@@ -54,7 +54,8 @@ define flow_step
 	@mv -f $(flow_tmp) $@
 endef
 
-.PHONY: FORCE synth floorplan place place-detail place-report check-floorplan flow-env clock-tree route final handoff
+.PHONY: FORCE synth floorplan place place-detail place-report check-floorplan flow-env clock-tree route final handoff \
+  final-pictures
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -194,7 +195,7 @@ $(FLOW_BUILD)/4_2_repaired.odb: $(flow_keys)/4_2_repaired.key
 	$(call flow_step,$(OPENROAD) flow/repair.tcl,$(FLOW_BUILD)/4_1_trees.odb)
 
 $(flow_keys)/4_3_placed.key: $(FLOW_BUILD)/4_2_repaired.odb flow/detail_place.tcl FORCE
-	$(call flow_key,NONE)
+	$(call flow_key,DPL_%)
 $(FLOW_BUILD)/4_3_placed.odb: $(flow_keys)/4_3_placed.key
 	$(call flow_step,$(OPENROAD) flow/detail_place.tcl,$(FLOW_BUILD)/4_2_repaired.odb)
 
@@ -204,17 +205,17 @@ $(FLOW_BUILD)/4_3_placed.odb: $(flow_keys)/4_3_placed.key
 clock-tree: $(FLOW_BUILD)/5_1_clocked.odb
 
 $(flow_keys)/5_1_clocked.key: $(FLOW_BUILD)/4_3_placed.odb flow/clock_tree.tcl $(flow_timing_inputs) FORCE
-	$(call flow_key,CTS_% REPAIR_% ROUTE_%)
+	$(call flow_key,CTS_% REPAIR_% ROUTE_% DPL_%)
 $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 	$(call flow_step,$(OPENROAD) flow/clock_tree.tcl,$(FLOW_BUILD)/4_3_placed.odb)
 
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-route: $(FLOW_BUILD)/6_3_filled.odb
+route: $(FLOW_BUILD)/6_4_filled.odb
 
 $(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
-	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_%)
+	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
 $(FLOW_BUILD)/6_1_global.odb: $(flow_keys)/6_1_global.key
 	$(call flow_step,$(OPENROAD) flow/global_route.tcl,$(FLOW_BUILD)/5_1_clocked.odb)
 
@@ -223,10 +224,24 @@ $(flow_keys)/6_2_routed.key: $(FLOW_BUILD)/6_1_global.odb flow/detail_route.tcl 
 $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 	$(call flow_step,$(OPENROAD) flow/detail_route.tcl,$(FLOW_BUILD)/6_1_global.odb)
 
-$(flow_keys)/6_3_filled.key: $(FLOW_BUILD)/6_2_routed.odb flow/fill.tcl FORCE
+# The ECO repairs against parasitics extracted from the routed wires, one
+# corner to a session
+flow_eco_spefs := $(FLOW_BUILD)/6_3_slow.spef $(FLOW_BUILD)/6_3_fast.spef
+
+$(flow_keys)/6_3_eco.key: $(FLOW_BUILD)/6_2_routed.odb flow/extract.tcl flow/eco.tcl $(flow_timing_inputs) FORCE
+	$(call flow_key,ECO_% REPAIR_% ROUTE_% GRT_% DPL_%)
+$(FLOW_BUILD)/6_3_slow.spef: $(flow_keys)/6_3_eco.key
+	$(call flow_step,EXTRACT_RULES='$(ECO_RC_SLOW)' $(OPENROAD) flow/extract.tcl,$(FLOW_BUILD)/6_2_routed.odb,6_3_extract_slow)
+$(FLOW_BUILD)/6_3_fast.spef: $(flow_keys)/6_3_eco.key
+	$(call flow_step,EXTRACT_RULES='$(ECO_RC_FAST)' $(OPENROAD) flow/extract.tcl,$(FLOW_BUILD)/6_2_routed.odb,6_3_extract_fast)
+$(FLOW_BUILD)/6_3_eco.odb: $(flow_keys)/6_3_eco.key $(flow_eco_spefs)
+	$(call flow_step,ECO_SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef ECO_SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
+	  $(OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/6_2_routed.odb)
+
+$(flow_keys)/6_4_filled.key: $(FLOW_BUILD)/6_3_eco.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
-$(FLOW_BUILD)/6_3_filled.odb: $(flow_keys)/6_3_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_2_routed.odb)
+$(FLOW_BUILD)/6_4_filled.odb: $(flow_keys)/6_4_filled.key
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_3_eco.odb)
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -235,10 +250,10 @@ flow_final := $(FLOW_BUILD)/final/$(FLOW_DESIGN)
 
 final: $(flow_final).odb $(flow_final).gds
 
-$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_3_filled.odb flow/finish.tcl FORCE
+$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_4_filled.odb flow/finish.tcl FORCE
 	$(call flow_key,NONE)
 $(flow_final).odb: $(flow_keys)/7_1_final.key
-	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_3_filled.odb,7_1_final)
+	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_4_filled.odb,7_1_final)
 
 $(flow_keys)/7_2_gds.key: $(flow_final).odb flow/stream_gds.py $(KIT_LAYER_TECH) $(KIT_CELL_GDS) $(KIT_SRAM_GDS) FORCE
 	$(call flow_key,NONE)
@@ -281,6 +296,16 @@ $(flow_reports)/clock_trial.rpt: $(flow_keys)/reports.key
 	$(call flow_step,$(OPENROAD) flow/report_clock_trial.tcl,$(FLOW_BUILD)/4_3_placed.odb)
 $(flow_reports)/placed.png: $(flow_keys)/reports.key
 	$(call flow_step,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl,$(FLOW_BUILD)/4_3_placed.odb)
+
+# Pictures of the final layout: wires, and the cell density
+final-pictures: $(flow_reports)/final.png $(flow_reports)/final_density.png
+
+$(flow_keys)/final_pictures.key: $(flow_final).odb flow/picture_routed.tcl flow/picture.tcl FORCE
+	$(call flow_key,REPORT_%)
+$(flow_reports)/final.png: $(flow_keys)/final_pictures.key
+	$(call flow_step,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture_routed.tcl,$(flow_final).odb,final_picture)
+$(flow_reports)/final_density.png: $(flow_keys)/final_pictures.key
+	$(call flow_step,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl,$(flow_final).odb,final_density)
 
 check-floorplan: $(FLOW_BUILD)/4_3_placed.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --odb $(FLOW_BUILD)/4_3_placed.odb --settings flow/settings.mk

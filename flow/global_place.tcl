@@ -18,6 +18,10 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 if {$::env(GPL_ROUTABILITY)} {
   lappend options -routability_driven
 }
+
+# Free sites beside every cell leave met1 room for pin access in the dense
+# lane region
+lappend options -pad_left $::env(GPL_PADDING) -pad_right $::env(GPL_PADDING)
 global_placement {*}$options
 
 # The SRAM read registers were held at their pins; legalization may now

@@ -44,6 +44,7 @@ repair_timing -setup \
 repair_timing -hold \
   -hold_margin     $::env(CTS_HOLD_MARGIN) \
   -max_utilization $::env(REPAIR_MAX_UTIL)
+set_placement_padding -global -left $::env(DPL_PADDING) -right $::env(DPL_PADDING)
 set_placement_padding -masters $::env(KIT_TIE_CELL) -left 1 -right 1
 detailed_placement
 
@@ -59,7 +60,7 @@ report_tns
 # ----------------------------------------------------------------------------
 # Each SRAM input carries the gate area that its run-time LEF gives it, so
 # the nets into the macros are repaired as well
-repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
 global_connect
 

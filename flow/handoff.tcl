@@ -17,8 +17,12 @@ foreach lib $::env(FLOW_SRAM_LIBS_SLOW) {
   read_liberty $lib
 }
 source $::env(KIT_PLATFORM)/setRC.tcl
-extract_parasitics -ext_model_file $::env(KIT_RC_RULES)
+file delete -force $views/$design.spef
+extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
 write_spef $views/$design.spef
+if {![file exists $views/$design.spef]} {
+  error "no parasitics extracted"
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

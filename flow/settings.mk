@@ -115,6 +115,14 @@ GPL_DENSITY          := 0.55
 GPL_TIMING_DRIVEN    := 0
 GPL_ROUTABILITY      := 0
 
+# Cell pins are on li1, so every pin takes a met1 via. At the first pass's
+# 80 to 100% local density met1 had no room for neighbouring pins, and
+# detailed routing did not converge. Free sites beside every cell keep the
+# dense units at 40 to 70%. The global placer needs its own padding, since
+# set_placement_padding reaches only the legalizer.
+GPL_PADDING          := 2
+DPL_PADDING          := 1
+
 # Scan chains are stitched after global placement along bands of this height
 SCAN_CORE_CHAINS     := 7
 SCAN_CFG_CHAINS      := 1
@@ -125,7 +133,14 @@ ROUTE_SIGNAL_LAYERS  := met1-met4
 ROUTE_CLOCK_LAYERS   := met3-met4
 ROUTE_ADJUSTMENTS    := met1 0.45 met2 0.35 met3 0.1 met4 0.1
 ROUTE_CLOCK_RULE     := met3 *2 met4 *2
-GRT_ADJUSTMENTS      := met1 0.3 met2 0.2 met3 0.1 met4 0.1
+# met1 keeps the placement adjustment, so that the global router plans no
+# more met1 than pin access leaves; met2 takes more, where the cstate
+# macros' edges cut the gcells
+GRT_ADJUSTMENTS      := met1 0.45 met2 0.2 met3 0.1 met4 0.1
+# Antenna repair on the global routes takes a wider margin than on the
+# detailed routes, since with 30% the detailed routes still broke the rule
+# on 141 nets
+GRT_ANTENNA_MARGIN   := 50
 ROUTE_DIODE          := sky130_fd_sc_hd__diode_2
 ROUTE_ANTENNA_MARGIN := 30
 
@@ -154,6 +169,18 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_HOLD_MARGIN      := 0.03
 
 # ----------------------------------------------------------------------------
+# ECO on the routed layout
+# ----------------------------------------------------------------------------
+# Parasitics come from the kit's maximum and minimum RC rules, as in
+# sign-off, and the margins cover the rest of the difference
+ECO_RC_SLOW          := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+ECO_RC_FAST          := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+ECO_SETUP_MARGIN     := 0.05
+ECO_HOLD_MARGIN      := 0.05
+# Two rounds of diodes after detailed routing left 19 nets over the limit
+ECO_ANTENNA_PASSES   := 3
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 FILL_CELLS           := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -162,6 +189,8 @@ FILL_CELLS           := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_f
 # Hand-off views
 # ----------------------------------------------------------------------------
 HANDOFF_CORNER       := ss_100C_1v60
+# Extraction at the slow corner takes the kit's maximum RC rules
+HANDOFF_RC_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -2,12 +2,14 @@
 # stream_gds.py  GDS from the final DEF and the kit layouts
 # ============================================================================
 
+import os
 import sys
 
 import klayout.db as kdb
 
 design, tech_file, def_file, gds_file = sys.argv[1:5]
-lef_files = sys.argv[5].split()
+# The LEF reader looks for relative paths beside the DEF
+lef_files = [os.path.abspath(path) for path in sys.argv[5].split()]
 layouts = sys.argv[6].split()
 
 tech = kdb.Technology()

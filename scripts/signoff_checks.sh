@@ -28,7 +28,8 @@ run_check() {
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff run signoff/addax_ldpc.toml -j ${SIGNOFF_JOBS:-4} 2>&1 | tee $logs/signoff.log
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+signoff run signoff/addax_ldpc.toml -j ${SIGNOFF_JOBS:-4} ${SIGNOFF_FLAGS:-} 2>&1 | tee $logs/signoff.log
 if ! grep -q -E "^SIGNOFF (PASS|OPEN)" $logs/signoff.log; then
   failed+=("signoff")
 fi
