@@ -212,7 +212,7 @@ $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-route: $(FLOW_BUILD)/6_4_filled.odb
+route: $(FLOW_BUILD)/6_3_filled.odb
 
 $(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
 	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
@@ -224,24 +224,10 @@ $(flow_keys)/6_2_routed.key: $(FLOW_BUILD)/6_1_global.odb flow/detail_route.tcl 
 $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 	$(call flow_step,$(OPENROAD) flow/detail_route.tcl,$(FLOW_BUILD)/6_1_global.odb)
 
-# The ECO repairs against parasitics extracted from the routed wires, one
-# corner to a session
-flow_eco_spefs := $(FLOW_BUILD)/6_3_slow.spef $(FLOW_BUILD)/6_3_fast.spef
-
-$(flow_keys)/6_3_eco.key: $(FLOW_BUILD)/6_2_routed.odb flow/extract.tcl flow/eco.tcl $(flow_timing_inputs) FORCE
-	$(call flow_key,ECO_% REPAIR_% ROUTE_% GRT_% DPL_%)
-$(FLOW_BUILD)/6_3_slow.spef: $(flow_keys)/6_3_eco.key
-	$(call flow_step,EXTRACT_RULES='$(ECO_RC_SLOW)' $(OPENROAD) flow/extract.tcl,$(FLOW_BUILD)/6_2_routed.odb,6_3_extract_slow)
-$(FLOW_BUILD)/6_3_fast.spef: $(flow_keys)/6_3_eco.key
-	$(call flow_step,EXTRACT_RULES='$(ECO_RC_FAST)' $(OPENROAD) flow/extract.tcl,$(FLOW_BUILD)/6_2_routed.odb,6_3_extract_fast)
-$(FLOW_BUILD)/6_3_eco.odb: $(flow_keys)/6_3_eco.key $(flow_eco_spefs)
-	$(call flow_step,ECO_SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef ECO_SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
-	  $(OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/6_2_routed.odb)
-
-$(flow_keys)/6_4_filled.key: $(FLOW_BUILD)/6_3_eco.odb flow/fill.tcl FORCE
+$(flow_keys)/6_3_filled.key: $(FLOW_BUILD)/6_2_routed.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
-$(FLOW_BUILD)/6_4_filled.odb: $(flow_keys)/6_4_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_3_eco.odb)
+$(FLOW_BUILD)/6_3_filled.odb: $(flow_keys)/6_3_filled.key
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_2_routed.odb)
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -250,10 +236,10 @@ flow_final := $(FLOW_BUILD)/final/$(FLOW_DESIGN)
 
 final: $(flow_final).odb $(flow_final).gds
 
-$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_4_filled.odb flow/finish.tcl FORCE
+$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_3_filled.odb flow/finish.tcl FORCE
 	$(call flow_key,NONE)
 $(flow_final).odb: $(flow_keys)/7_1_final.key
-	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_4_filled.odb,7_1_final)
+	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_3_filled.odb,7_1_final)
 
 $(flow_keys)/7_2_gds.key: $(flow_final).odb flow/stream_gds.py $(KIT_LAYER_TECH) $(KIT_CELL_GDS) $(KIT_SRAM_GDS) FORCE
 	$(call flow_key,NONE)

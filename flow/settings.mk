@@ -169,18 +169,6 @@ CTS_CLUSTER_DIAMETER := 60
 CTS_HOLD_MARGIN      := 0.03
 
 # ----------------------------------------------------------------------------
-# ECO on the routed layout
-# ----------------------------------------------------------------------------
-# Parasitics come from the kit's maximum and minimum RC rules, as in
-# sign-off, and the margins cover the rest of the difference
-ECO_RC_SLOW          := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-ECO_RC_FAST          := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-ECO_SETUP_MARGIN     := 0.05
-ECO_HOLD_MARGIN      := 0.05
-# Two rounds of diodes after detailed routing left 19 nets over the limit
-ECO_ANTENNA_PASSES   := 3
-
-# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 FILL_CELLS           := sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
