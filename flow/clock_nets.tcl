@@ -3,7 +3,8 @@
 # ============================================================================
 
 # A clock net is a trunk when every load is a clock buffer, inverter or
-# gate, and a leaf when it reaches a register or macro clock pin.
+# gate, and a leaf when it reaches a register or macro clock pin. Antenna
+# diodes count as neither, since repair puts them on the long trunks.
 proc clock_tree_cell {inst} {
   regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|sdlclkp|dlclkp)_} [[$inst getMaster] getName]
 }
@@ -34,6 +35,9 @@ proc clock_nets {block ports} {
         continue
       }
       set inst [$iterm getInst]
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        continue
+      }
       if {[clock_tree_cell $inst] && [[$iterm getMTerm] getName] in {A CLK}} {
         lappend pending [clock_tree_output $inst]
       } else {

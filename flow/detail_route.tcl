@@ -7,8 +7,9 @@ read_db $::env(FLOW_IN)
 
 set reports [file join $::env(FLOW_BUILD) reports]
 
-# The clock layers reach the detailed router through the global routes
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS)
+# The clock layers reach the detailed router through the global routes, and
+# the incremental global routes of antenna repair keep them too
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna_routed.rpt
