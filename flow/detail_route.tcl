@@ -6,6 +6,7 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FLOW_IN)
 
 set reports [file join $::env(FLOW_BUILD) reports]
+file mkdir $reports
 
 # The clock layers reach the detailed router through the global routes, and
 # the incremental global routes of antenna repair keep them too
