@@ -168,7 +168,7 @@ ID  State
 === =======================================================================
 R1  model schedule check passes and fails on a dropped hold; RTL assertions
     fire on broken tables in the layer engine unit bench; bench bit-exact;
-    gatesim passes on the synthesized and the globally routed netlist
+    gatesim passes on the synthesized and the final netlist (runs/signoff01)
 R2  schedule has no word hazard; the RTL scoreboard fires on swapped edges
     in the unit bench; bench bit-exact; gatesim passes on both netlists
 R3  bench run search1 passes with both frames; the model shows that a flip
@@ -179,12 +179,12 @@ R5  bench runs malformed and reset_core pass
 R6  bench runs reset_core, reset_cfg and reset_both pass, also in gatesim
     on both netlists; the port unit bench sweeps 80 start offsets for each
     reset
-R7  not yet run: the sdc check of the full sign-off needs the routed
-    layout, whose detailed route has not converged
-R8  dout-to-register distances recorded at the trial placement (runs/);
-    electrical check of the full sign-off not yet run (routed layout open)
-R9  CI flow supply check at placement; grid and macros checks not yet run
-    (routed layout open)
+R7  sdc check of the full sign-off passes in both modes, 23 of 23
+    (runs/signoff01)
+R8  electrical check of the full sign-off fails on the cstate1 dout1 pins,
+    up to 87.9 fF against 27.56 fF (runs/signoff01, signoff/pending)
+R9  grid and macros checks of the full sign-off pass, 7 of 7 and 11 of 11
+    (runs/signoff01)
 R10 density by region recorded at the trial placement (runs/)
 R11 model packing check passes and fails on stream order; bench workload
     frame_cycles 10,904

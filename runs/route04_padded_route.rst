@@ -47,9 +47,9 @@ Antenna nets after two rounds of diodes     not reached   19
 The violation count of the second pass fell 23,126, 7,683, 6,570, 494, 26
 and 0. The two rounds of diodes on the routed wires (738 and 333 diodes)
 were each routed in again to 0 violations. The 19 nets left all end on SRAM
-inputs: the write data of three posterior macros (10 nets) and of both
-snapshot macros (9), and one read address of cstate0, each broken on met4
-(g_post[1] din0[4] at a ratio of 25,395 against 7,851 allowed). They already
+inputs: the write data of three posterior macros (9 nets) and of both
+snapshot macros (9), and one read address of cstate0. The worst is g_post[1]
+din0[4], on met4 at a ratio of 25,395 against 7,851 allowed. They already
 carry diodes, so the repair adds none (GRT-0243). The macro input's gate
 area (0.06 um2 in the run-time LEF) is small against the met4 wire that
 reaches the pin, so a buffer beside each pin, rather than more diodes, is

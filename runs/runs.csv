@@ -14,3 +14,6 @@ route03,trial a: detailed-placement padding (routed estimate),-1.410,-235.720,-1
 route03,trial b: global and detailed padding (routed estimate),-0.660,-35.920,-0.300,0,,
 check05,register names of packed arrays (rtl check on synthesized netlist),,,,,,
 function02,mutant survivors: frame list_end and unit checks (signoff --only mutants),,,,,,
+route04,padded placement: routed estimate after repair (detailed route then 0 violations),-0.610,,-0.360,0,0,
+route05,ECO trial on the routed database (flow view after repair; stage removed),0.055,,0.050,,0,
+signoff01,first full sign-off of the routed layout (commit 3db7070),-0.215,,-0.697,0,0,487638

@@ -9,51 +9,43 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Cell density after clock trees, repair and global routing](runs/figures/global_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff01 layout)](runs/figures/final_routed.png)
 
 ## Status
 
-The design is **not signed off**. Closed: the RTL (frozen, see below), the
-reference model and the testbench at full size, the function checks of the
-sign-off tool, the constraints by mode, and the flow through clock trees,
-global routing and antenna repair with no overflow. The logic checks of the
-sign-off tool (size, structure, crossings, gatesim, equiv) pass on the
-netlist of the globally routed database, which detailed routing and fill do
-not change; rtl fails on register pairing (below). Open: a clean detailed
-route, the GDS, the layout, decks and timing checks of the full sign-off in
-both modes, and the project's own scripts on the final layout. The fill,
-final, GDS and hand-off stages are written but have not run, since no routed
-database exists yet. No full
-sign-off run exists yet. signoff/pending lists the one sign-off miss found
-so far (rtl); the other misses are listed here and in runs/.
-
-The function figures come from `signoff run --only lock,design,bench,coverage,mutants`
-and the logic figures from `--only size,structure,crossings,gatesim,equiv,rtl`
-on the 6_1_global database, both at commit a6a84c4. The flow figures come
-from the flow at the same commit (runs/cts01, runs/route01).
-
-Targets against measured results are listed below.
+The design is **not signed off**. The first full sign-off of the routed
+block, in both modes at every corner, is recorded in runs/signoff01: it ran
+on the layout of the flow at commit 3db7070 and ended SIGNOFF FAIL with 25
+checks passed. Closed on that layout: the function checks, gatesim, equiv,
+rtl (after the register rename of runs/check05), structure, crossings,
+placement, macros, grid, routing (no router violation, open or short), drc,
+lvs, ir, power, corners, parasitics, sdc, constrained and exceptions. Open,
+each a row of signoff/pending: antenna (19 nets into SRAM inputs), slack,
+clocks, electrical, record, and the clock-routing script. `make signoff` has
+not yet run through from a clean checkout: the run at commit a36f844 stopped
+after detailed routing on a missing reports folder, fixed in 43bf5b8. The
+flow at HEAD also carries the clock-trunk fix of a36f844, which has not been
+run to sign-off, so the figures below are those of commit 3db7070.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,904 cycles | bench workload (sign-off bench) |
-| Iteration interval | 560 cycles (plan 540) | 516 cycles | schedule generator and bench workload |
-| Bench runs (12) | all pass | all pass, 12.0 s of simulation | `signoff --only bench` |
-| Line and branch coverage | 90% each | 99.6% lines, 99.3% branches | `signoff --only coverage` |
-| Mutants, all modules | 85% of 30 | 90% | `signoff --only mutants` |
-| Mutants, control logic | 70% of 20 | 80% | `signoff --only mutants` |
-| Gate-level bench, synthesized and routed netlist | all runs pass | 24 of 24 | `signoff --only gatesim` on 6_1_global |
-| Equivalence, routed netlist to synthesized | proved | 6 of 6 items | `signoff --only equiv` on 6_1_global |
-| Routed netlist against the RTL | proved | **fails**: 1,366 of 6,876 registers differ, 137 RTL registers unpaired | `signoff --only rtl` on 6_1_global |
-| Clock-domain crossings | every crossing listed and of its scheme | 7 of 7 items | `signoff --only crossings` |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.27 ns placement estimate, -0.71 ns routed estimate; not extracted | runs/route01 |
-| Hold at ff_n40C_1v95 | 0 ns | +0.02 ns placement estimate, -0.19 ns routed estimate; not extracted | runs/route01 |
-| Global-route overflow | 0 | 0 | runs/route01 |
-| Detailed-route violations | 0 | not converged: 1,155 after 9 iterations | runs/route02 |
-| Starting utilization | 45% | 45.4% with scan flops (44.7% as synthesized) | scripts/physical_figures.py |
-| Static IR drop | 2% per rail | not run (hand estimate 0.6%, flow/settings.mk) | |
-| Max transition | 0.75 ns data, 0.40 ns clock | not run on the routed design | |
-| Clock routing on met3/met4 at double width and spacing | script report | not run on the routed design | |
+| Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,904 cycles | runs/signoff01 (bench) |
+| Iteration interval | 560 cycles (plan 540) | 516 cycles | runs/signoff01 (bench) |
+| Line and branch coverage | 90% each | 99.59% lines, 99.26% branches | runs/signoff01 |
+| Mutants, all modules / control | 85% / 70% | 90% / 85% | runs/signoff01, runs/function02 |
+| Gate-level bench, synthesized and final netlist | all runs pass | 24 of 24 | runs/signoff01 |
+| Final netlist against the RTL and the synthesized netlist | proved | rtl 7 of 7, equiv 6 of 6 | runs/signoff01 |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | **-0.215 ns** (33 endpoints) | runs/signoff01 |
+| Hold at ss / tt / ff | 0 ns | **-0.697 / -0.455 / -0.281 ns** | runs/signoff01 |
+| Detailed-route violations, opens, shorts | 0 | 0 | runs/route04, runs/signoff01 |
+| Antenna | 0 nets | **19 nets** | runs/signoff01 |
+| DRC and LVS (SRAMs as black boxes) | clean | clean | runs/signoff01 |
+| Max transition | 0.75 ns data, 0.40 ns clock | **239 pins over at ss** | runs/signoff01 |
+| Static IR drop | 2% per rail | 0.12% (2.1 mV) | runs/signoff01 |
+| Power on the bench workload | | 133.7 mW | runs/signoff01 |
+| Starting utilization | 45% | 44.69% (45.39% with scan twins) | scripts/physical_figures.py |
+| Clock trunks on met3/met4 at double width and spacing | script passes | **fails: 25 trunks without the rule** | scripts/clock_routing.py |
+| Scan shift, four-state reset, SDC derates | scripts pass | pass | runs/signoff01 |
 
 ## RTL freeze
 
@@ -75,35 +67,29 @@ south and north ones.
 
 ## Known misses
 
-- `rtl`: the register pairing fails on unpacked register arrays
-  (u_layer_schedule.token_word, u_check_state.current_index, current_min1,
-  current_min2, current_signs and others), which the synthesized netlist
-  names by element 0 with extended bit numbers; the 1,366 differing
-  registers lie in their fan-out. equiv and gatesim pass on the same netlist.
-  The fix belongs in flow/synth.tcl (register names), with no RTL change.
-- Detailed routing of the first pass had not converged when the session
-  ended (38,378 violations after the first iteration, 1,155 after the
-  ninth, mostly met1 shorts and spacing). The density map above shows the
-  cause: placement packed the lanes, the input transpose and the register
-  port to 80 to 100% of their sites while most of the core is empty
-  (runs/route02). A trial with two free sites beside every cell in global
-  placement brought that region to 40 to 70% with no global-route
-  overflow, but cost about 0.3 ns of setup (runs/route03), so it is not in
-  the flow yet.
-- Seven mutants survive (three over all modules, four in control logic);
-  each needs a better test.
+- Hold and setup at sign-off (signoff/pending): the macro clock tree arrives
+  about 1.7 ns after the register tree at ss, because the core_clk entry net
+  and 24 other trunks lost the trunk rule and clock layers to their antenna
+  diodes (fixed at a36f844, not yet run). An ECO stage on the routed
+  database closed both in the flow view but left 83 clock trunks open, and
+  was taken out (runs/route05).
+- 19 antenna nets into SRAM inputs that already carry diodes; a buffer
+  beside each pin is the next step.
+- Transition and capacitance misses that the flow's estimates did not see
+  (the SRAM dout1 pins of cstate1 among them, review finding R8).
+- Six mutants survive; runs/function02 gives the reasoning for each, and
+  unit-bench checks catch two of them outside the sign-off count.
 - The core_clk root buffer stands where the tree builder's H-tree puts it,
-  at (1,166, 1,069) um, not at the centre of the lane region that the plan
-  names (runs/cts01).
+  not at the centre of the lane region that the plan names (runs/cts01).
 
 ## Size
 
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. After the clock trees and repair the globally
-routed database holds 36,805 standard cells and 1,821 antenna diodes besides
-48,668 taps, at 48% of the core.
+36,000, so LANES stays 16. The signed-off layout (runs/signoff01) holds
+41,952 standard cells of 487,638 um2, antenna diodes included, besides 48,668
+taps and the fill, at 48.6% of the core.
 
 ## Using it
 
@@ -125,7 +111,8 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | clock trees, entry buffers, repair of setup and hold against the tree |
-| `make route` | global routing, repair, antenna repair, clock trunk rule, detailed routing, fill |
+| `make route` | global routing, repair, antenna repair, clock trunk rule, detailed routing with two rounds of diodes, fill |
+| `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF, Liberty at ss_100C_1v60 and the SDC of each mode, in build/flow/handoff |
 | `make signoff` | all of the above, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
