@@ -17,3 +17,5 @@ function02,mutant survivors: frame list_end and unit checks (signoff --only muta
 route04,padded placement: routed estimate after repair (detailed route then 0 violations),-0.610,,-0.360,0,0,
 route05,ECO trial on the routed database (flow view after repair; stage removed),0.055,,0.050,,0,
 signoff01,first full sign-off of the routed layout (commit 3db7070),-0.215,,-0.697,0,0,487638
+signoff02,make signoff in a clean clone at a36f844 (stopped after detailed route at 0 violations: ODB-0269 missing reports folder),,,,0,0,
+route04,trial on the netlist before the rename (lost: GRT-0183 in antenna repair after 0 violations),,,,0,0,
