@@ -39,7 +39,10 @@ foreach clock {core_clk cfg_clk} {
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $clock -location [list $x $y] \
     -buffer_name ${clock}_entry_buffer -net_name ${clock}_entry
 }
-repair_clock_nets
+# The default wire limit, about 4 mm, came from the estimate. A 3.2 mm
+# gated-clock net into eleven leaf buffers reached 2.2 ns of transition at
+# the slow corner on the extracted wires, so long clock nets are split.
+repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 set_propagated_clock [all_clocks]
 
 set_placement_padding -global -left $::env(DPL_PADDING) -right $::env(DPL_PADDING)

@@ -160,10 +160,15 @@ $(flow_keys)/3_1_registers.key: $(FLOW_BUILD)/2_7_pdn.odb flow/read_registers.py
 $(FLOW_BUILD)/3_1_registers.odb: $(flow_keys)/3_1_registers.key
 	$(call flow_step,$(OPENROAD_PYTHON) flow/read_registers.py $(FLOW_BUILD)/2_7_pdn.odb $(flow_tmp),)
 
-$(flow_keys)/3_2_global.key: $(FLOW_BUILD)/3_1_registers.odb flow/global_place.tcl $(flow_timing_inputs) FORCE
+$(flow_keys)/3_1_buffers.key: $(FLOW_BUILD)/3_1_registers.odb flow/input_buffers.py flow/macros.py FORCE
+	$(call flow_key,DPL_%)
+$(FLOW_BUILD)/3_1_buffers.odb: $(flow_keys)/3_1_buffers.key
+	$(call flow_step,$(OPENROAD_PYTHON) flow/input_buffers.py $(FLOW_BUILD)/3_1_registers.odb $(flow_tmp),)
+
+$(flow_keys)/3_2_global.key: $(FLOW_BUILD)/3_1_buffers.odb flow/global_place.tcl $(flow_timing_inputs) FORCE
 	$(call flow_key,GPL_% ROUTE_%)
 $(FLOW_BUILD)/3_2_global.odb: $(flow_keys)/3_2_global.key
-	$(call flow_step,$(OPENROAD) flow/global_place.tcl,$(FLOW_BUILD)/3_1_registers.odb)
+	$(call flow_step,$(OPENROAD) flow/global_place.tcl,$(FLOW_BUILD)/3_1_buffers.odb)
 
 $(flow_keys)/3_3_stitched.key: $(FLOW_BUILD)/3_2_global.odb flow/scan_stitch.py FORCE
 	$(call flow_key,SCAN_%)

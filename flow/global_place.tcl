@@ -24,12 +24,14 @@ if {$::env(GPL_ROUTABILITY)} {
 lappend options -pad_left $::env(GPL_PADDING) -pad_right $::env(GPL_PADDING)
 global_placement {*}$options
 
-# The SRAM read registers were held at their pins; legalization may now
-# move them by a site or two
+# The SRAM read registers and input buffers were held at their pins;
+# legalization may now move them by a site or two
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[odb::dbBoolProperty_find $inst flow_read_register] ne "NULL"} {
-    $inst setPlacementStatus PLACED
+  foreach property {flow_read_register flow_input_buffer} {
+    if {[odb::dbBoolProperty_find $inst $property] ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 

@@ -167,6 +167,7 @@ CTS_ENTRY_OFFSET     := 12
 CTS_CLUSTER_SIZE     := 24
 CTS_CLUSTER_DIAMETER := 60
 CTS_HOLD_MARGIN      := 0.03
+CTS_MAX_WIRE         := 800
 
 # ----------------------------------------------------------------------------
 # Fill

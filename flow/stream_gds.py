@@ -44,5 +44,9 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-stream.write(gds_file)
+# Without time stamps the same DEF always streams the same bytes
+save_options = kdb.SaveLayoutOptions()
+save_options.set_format_from_filename(gds_file)
+save_options.gds2_write_timestamps = False
+stream.write(gds_file, save_options)
 print(f"stream_gds: {gds_file}, {sum(1 for _ in stream.each_cell())} cells")
