@@ -19,3 +19,5 @@ route05,ECO trial on the routed database (flow view after repair; stage removed)
 signoff01,first full sign-off of the routed layout (commit 3db7070),-0.215,,-0.697,0,0,487638
 signoff02,make signoff in a clean clone at a36f844 (stopped after detailed route at 0 violations: ODB-0269 missing reports folder),,,,0,0,
 route04,trial on the netlist before the rename (lost: GRT-0183 in antenna repair after 0 violations),,,,0,0,
+signoff03,make signoff from a clean checkout at 1268e8e (full sign-off; only stale pending row failed),-0.190,-1.681,-0.709,0,0,487728
+route06,input buffers and clock wire limit at six threads (flow view after clock tree; stopped after the first detailed route: 45 antenna nets, none at an SRAM pin),0.060,0.000,0.020,,,
