@@ -10,7 +10,7 @@ a36f844 with the reports folder of 43bf5b8), with an empty build folder::
    git clone <repository> cleanrun && cd cleanrun
    make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
 
-The flow took 66 minutes at eight threads (detailed routing 23,800 to 0
+The flow took 65 minutes at eight threads (detailed routing 23,800 to 0
 violations in six iterations, then two antenna rounds of 740 and 367 diodes,
 each routed back to 0 violations). The sign-off took 54 minutes and ended::
 

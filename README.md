@@ -108,10 +108,10 @@ build/flow and reruns only when the content of its inputs changes:
 | Target | Stages |
 |---|---|
 | `make synth` | synthesis |
-| `make place` | floorplan, macros, pins, taps, grid, global placement, scan chains and the CI checks |
+| `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
-| `make clock-tree` | clock trees, entry buffers, repair of setup and hold against the tree |
-| `make route` | global routing, repair, antenna repair, clock trunk rule, detailed routing with two rounds of diodes, fill |
+| `make clock-tree` | clock trees, entry buffers, buffers on long clock nets, repair of setup and hold against the tree |
+| `make route` | global routing, repair, antenna repair, clock trunk rule, detailed routing with two rounds of diodes, a second antenna repair on the routed database, fill |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF, Liberty at ss_100C_1v60 and the SDC of each mode, in build/flow/handoff |
