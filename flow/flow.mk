@@ -229,15 +229,10 @@ $(flow_keys)/6_2_routed.key: $(FLOW_BUILD)/6_1_global.odb flow/detail_route.tcl 
 $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 	$(call flow_step,$(OPENROAD) flow/detail_route.tcl,$(FLOW_BUILD)/6_1_global.odb)
 
-$(flow_keys)/6_2_antennas.key: $(FLOW_BUILD)/6_2_routed.odb flow/antenna_repair.tcl FORCE
-	$(call flow_key,ROUTE_% DRT_%)
-$(FLOW_BUILD)/6_2_antennas.odb: $(flow_keys)/6_2_antennas.key
-	$(call flow_step,$(OPENROAD) flow/antenna_repair.tcl,$(FLOW_BUILD)/6_2_routed.odb)
-
-$(flow_keys)/6_3_filled.key: $(FLOW_BUILD)/6_2_antennas.odb flow/fill.tcl FORCE
+$(flow_keys)/6_3_filled.key: $(FLOW_BUILD)/6_2_routed.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
 $(FLOW_BUILD)/6_3_filled.odb: $(flow_keys)/6_3_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_2_antennas.odb)
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_2_routed.odb)
 
 # ----------------------------------------------------------------------------
 # Final views

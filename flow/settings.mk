@@ -143,10 +143,6 @@ GRT_ADJUSTMENTS      := met1 0.45 met2 0.2 met3 0.1 met4 0.1
 GRT_ANTENNA_MARGIN   := 50
 ROUTE_DIODE          := sky130_fd_sc_hd__diode_2
 ROUTE_ANTENNA_MARGIN := 30
-# Margin of a second antenna repair on the routed database, which takes
-# what the first left, also when that one stopped on GRT-0183. A trial on
-# the layout of 9eebc43 completed with it where 30 had stopped.
-DRT_ANTENNA_MARGIN   := 20
 
 # Nets with more loads than the limit (scan enable, synchronized resets,
 # rotation selects) get a tree of clusters before repair

@@ -22,3 +22,4 @@ route04,trial on the netlist before the rename (lost: GRT-0183 in antenna repair
 signoff03,make signoff from a clean checkout at 1268e8e (full sign-off; only stale pending row failed),-0.190,-1.681,-0.709,0,0,487728
 route06,input buffers and clock wire limit at six threads (flow view after clock tree; stopped after the first detailed route: 45 antenna nets, none at an SRAM pin),0.060,0.000,0.020,,,
 signoff04,make signoff from a clean checkout at 9eebc43 (stopped after lvs; antenna rounds stopped on GRT-0183),-0.687,-9.935,-0.553,0,0,
+signoff05,second antenna stage on the 9eebc43 layout (104 clock nets open; stage taken out),-0.467,-1.156,-0.047,0,0,486720

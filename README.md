@@ -13,39 +13,49 @@ ff).
 
 ## Status
 
-The design is **not signed off**. The first full sign-off of the routed
-block, in both modes at every corner, is recorded in runs/signoff01: it ran
-on the layout of the flow at commit 3db7070 and ended SIGNOFF FAIL with 25
-checks passed. Closed on that layout: the function checks, gatesim, equiv,
-rtl (after the register rename of runs/check05), structure, crossings,
-placement, macros, grid, routing (no router violation, open or short), drc,
-lvs, ir, power, corners, parasitics, sdc, constrained and exceptions. Open,
-each a row of signoff/pending: antenna (19 nets into SRAM inputs), slack,
-clocks, electrical, record, and the clock-routing script. `make signoff` has
-not yet run through from a clean checkout: the run at commit a36f844 stopped
-after detailed routing on a missing reports folder, fixed in 43bf5b8. The
-flow at HEAD also carries the clock-trunk fix of a36f844, which has not been
-run to sign-off, so the figures below are those of commit 3db7070.
+The design is **not signed off**. `make signoff` has run through from a
+clean checkout: at commit 1268e8e a fresh clone built every stage, ran the
+full sign-off in both modes at every corner and the project's own scripts
+(runs/signoff03, runs/signoff.csv). It ended SIGNOFF FAIL with 25 checks
+passed. The only failed check was record, because of a pending row left
+for the csv that the run wrote; antenna, slack, clocks and electrical were
+listed misses.
 
-| Target | Limit | Measured | Run |
+The flow at HEAD is that of commit 9eebc43 with nets renamed apart from
+instances in the final netlist. It buffers every SRAM input at its pin and
+splits long clock nets. Its clean-checkout run (runs/signoff04) removed
+every antenna miss at an SRAM pin and cut the hold misses from 807 to 143
+endpoints at ss, but the antenna rounds after routing stopped on GRT-0183,
+setup got worse on a new path, and the sign-off was stopped after lvs:
+gatesim, equiv, rtl, structure, crossings, power, ir and drc have not run
+on that layout. A later antenna stage opened 104 clock nets and was taken
+out (runs/signoff05). The misses stand in signoff/pending.
+
+The table gives the targets against both layouts.
+
+| Target | Limit | 1268e8e (runs/signoff03) | 9eebc43 (runs/signoff04) |
 |---|---|---|---|
-| Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,904 cycles | runs/signoff01 (bench) |
-| Iteration interval | 560 cycles (plan 540) | 516 cycles | runs/signoff01 (bench) |
-| Line and branch coverage | 90% each | 99.59% lines, 99.26% branches | runs/signoff01 |
-| Mutants, all modules / control | 85% / 70% | 90% / 85% | runs/signoff01, runs/function02 |
-| Gate-level bench, synthesized and final netlist | all runs pass | 24 of 24 | runs/signoff01 |
-| Final netlist against the RTL and the synthesized netlist | proved | rtl 7 of 7, equiv 6 of 6 | runs/signoff01 |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | **-0.215 ns** (33 endpoints) | runs/signoff01 |
-| Hold at ss / tt / ff | 0 ns | **-0.697 / -0.455 / -0.281 ns** | runs/signoff01 |
-| Detailed-route violations, opens, shorts | 0 | 0 | runs/route04, runs/signoff01 |
-| Antenna | 0 nets | **19 nets** | runs/signoff01 |
-| DRC and LVS (SRAMs as black boxes) | clean | clean | runs/signoff01 |
-| Max transition | 0.75 ns data, 0.40 ns clock | **239 pins over at ss** | runs/signoff01 |
-| Static IR drop | 2% per rail | 0.12% (2.1 mV) | runs/signoff01 |
-| Power on the bench workload | | 133.7 mW | runs/signoff01 |
-| Starting utilization | 45% | 44.69% (45.39% with scan twins) | scripts/physical_figures.py |
-| Clock trunks on met3/met4 at double width and spacing | script passes | **fails: 25 trunks without the rule** | scripts/clock_routing.py |
-| Scan shift, four-state reset, SDC derates | scripts pass | pass | runs/signoff01 |
+| Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,904 cycles | 10,904 cycles |
+| Iteration interval | 560 cycles (plan 540) | 516 cycles | 516 cycles |
+| Line and branch coverage | 90% each | 99.59%, 99.26% | same |
+| Mutants, all modules / control | 85% / 70% | 90% / 85% | 90% / 85% |
+| Gate-level bench | all runs pass | 24 of 24 | not run |
+| Final netlist against the RTL | proved | rtl 7 of 7, equiv 6 of 6 | not run |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | **-0.190 ns** (21 endpoints) | **-0.687 ns** (50 endpoints) |
+| Hold at ss / tt / ff | 0 ns | **-0.709 / -0.462 / -0.276 ns** | **-0.553 / -0.419 / -0.263 ns** |
+| Detailed-route violations, opens, shorts | 0 | 0 | 0 |
+| Antenna | 0 nets | **27 nets** (SRAM inputs) | **45 nets** (cell inputs) |
+| Parasitics of every net | complete | complete | **2 to 3 nets partial** |
+| DRC and LVS (SRAMs as black boxes) | clean | clean | LVS clean, DRC not run |
+| Max transition, data / clock | 0.75 / 0.40 ns | **252 pins over at ss** | **370 pins over at ss** |
+| Port skew at ss (func) | 0.5 ns | **1.292 ns** | **1.084 ns** |
+| Static IR drop | 2% per rail | 0.117% (2.1 mV) | not run |
+| Power on the bench workload | | 133.7 mW | not run |
+| Starting utilization | 45% | 44.69% (45.39% with scan twins) | same netlist |
+| Clock trunks on met3/met4 at double width and spacing | script passes | **fails: 1,004 pieces off met3/met4** | not run |
+| Scan shift, four-state reset, SDC derates | scripts pass | pass | not run |
+
+The layout picture above is that of runs/signoff01 (commit 3db7070).
 
 ## RTL freeze
 
@@ -67,28 +77,28 @@ south and north ones.
 
 ## Known misses
 
-- Hold and setup at sign-off (signoff/pending): the macro clock tree arrives
-  about 1.7 ns after the register tree at ss, because the core_clk entry net
-  and 24 other trunks lost the trunk rule and clock layers to their antenna
-  diodes (fixed at a36f844, not yet run). An ECO stage on the routed
-  database closed both in the flow view but left 83 clock trunks open, and
-  was taken out (runs/route05).
-- 19 antenna nets into SRAM inputs that already carry diodes; a buffer
-  beside each pin is the next step.
-- Transition and capacitance misses that the flow's estimates did not see
-  (the SRAM dout1 pins of cstate1 among them, review finding R8).
-- Six mutants survive; runs/function02 gives the reasoning for each, and
-  unit-bench checks catch two of them outside the sign-off count.
-- The core_clk root buffer stands where the tree builder's H-tree puts it,
-  not at the centre of the lane region that the plan names (runs/cts01).
+- Hold and port skew: the core_clk entry net and the next trunk level take
+  met1 and met2 in their global routes, so the macro and gated-clock tree
+  arrives late (1.73 ns on the root at 1268e8e, 1.26 ns on the next level
+  at 9eebc43). A pre-routed trunk on met3 and met4 is the next step.
+- Antenna repair after detailed routing stops on GRT-0183 (OpenROAD issue
+  10273); a repair in a separate process opened clock nets (runs/signoff05).
+- Setup: the any-sign-change reduction of the lanes misses by 0.687 ns at
+  9eebc43. No ECO stage is in the flow (runs/route05).
+- Transition and capacitance misses that the flow's estimates did not see,
+  among them the cstate1 dout1 pins with their antenna diodes (review
+  finding R8).
+- Six mutants survive; runs/function02 gives the reasoning for each.
+- The core_clk root buffer stands where the tree builder puts it, not at the
+  centre of the lane region that the plan names (runs/cts01).
 
 ## Size
 
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The signed-off layout (runs/signoff01) holds
-41,952 standard cells of 487,638 um2, antenna diodes included, besides 48,668
+36,000, so LANES stays 16. The layout of runs/signoff03 holds
+41,988 standard cells of 487,728 um2, antenna diodes included, besides 48,668
 taps and the fill, at 48.6% of the core.
 
 ## Using it
@@ -111,7 +121,7 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | clock trees, entry buffers, buffers on long clock nets, repair of setup and hold against the tree |
-| `make route` | global routing, repair, antenna repair, clock trunk rule, detailed routing with two rounds of diodes, a second antenna repair on the routed database, fill |
+| `make route` | global routing, repair, antenna repair, clock trunk rule, detailed routing with two rounds of diodes, fill |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF, Liberty at ss_100C_1v60 and the SDC of each mode, in build/flow/handoff |
