@@ -9,7 +9,7 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block, signal wires on met1 to met4 (runs/signoff01 layout)](runs/figures/final_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff03 layout, commit 1268e8e)](runs/figures/final_routed.png)
 
 ## Status
 
@@ -55,7 +55,7 @@ The table gives the targets against both layouts.
 | Clock trunks on met3/met4 at double width and spacing | script passes | **fails: 1,004 pieces off met3/met4** | not run |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | not run |
 
-The layout picture above is that of runs/signoff01 (commit 3db7070).
+The layout picture above is that of runs/signoff03 (commit 1268e8e); runs/excerpts holds the sign-off verdict lines of runs/signoff03 to runs/signoff05.
 
 ## RTL freeze
 
