@@ -29,3 +29,4 @@ cts02,clock tree trials on the 9eebc43 placement (builder below a scripted root 
 cts02,flow trial of 709c2b1 to detailed routing (flow view after global-route repair; GRT-0183 in antenna repair and DRT-0352 on congested guides found and fixed; detailed route 0 violations and 0 antenna nets),-0.150,-0.990,-0.000,2,0,
 route07,flow extracted reports against the sign-off on the e449fe0 layout (every slack within 1 ps and every count equal),-0.100,-0.105,0.039,,,
 route08,ECO round trials on the 9eebc43 routed database (flow view after repair before routing; eight trials and none ended with a routed database),0.153,0.000,0.050,,,
+signoff07,make signoff from a clean checkout at df9c540 (macro clock pins on free leaves; equiv and rtl pass; hold misses at tt and ff),-0.149,-0.580,-0.088,0,0,485179
