@@ -6,7 +6,7 @@
 # gate, and a leaf when it reaches a register or macro clock pin. Antenna
 # diodes count as neither, since repair puts them on the long trunks.
 proc clock_tree_cell {inst} {
-  regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s|sdlclkp|dlclkp)_} [[$inst getMaster] getName]
+  regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s[0-9]+|sdlclkp|dlclkp)_} [[$inst getMaster] getName]
 }
 
 proc clock_tree_output {inst} {

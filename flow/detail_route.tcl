@@ -52,7 +52,7 @@ write_db $routed
 # routed again. The global router can stop on a heap underflow (GRT-0183)
 # while it routes the diodes in; the routed database is then kept as it is.
 set failed [catch {
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  for {set pass 1} {$pass <= $::env(ROUTE_ANTENNA_PASSES)} {incr pass} {
     set ruled [clock_rule_off $block]
     set repaired [repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)]
     clock_rule_on $block $ruled

@@ -178,7 +178,10 @@ def header(name, arguments):
         "write_timing_model sets derates aside, so the derated delays enter as SDF:",
         f"cells {design[('late', 'cell_delay')]:.3f} late and {design[('early', 'cell_delay')]:.3f} early "
         f"(OCV with the aging derate), SRAMs {sram['late']:.3f}",
-        f"and {sram['early']:.3f}, nets {design[('late', 'net_delay')]:.3f} and {design[('early', 'net_delay')]:.3f}.",
+        f"and {sram['early']:.3f}, nets {design[('late', 'net_delay')]:.3f} and {design[('early', 'net_delay')]:.3f}. "
+        "A mux select or an XOR input, whose",
+        "positive and negative unate arcs share their pins, takes its delays by",
+        "input edge there, and the timing checks keep the session's own values.",
     ] + outputs
     if arguments.bounded:
         names = ", ".join(entry.split("=")[0] for entry in arguments.bounded)

@@ -121,13 +121,49 @@ foreach {line bound ports} [regexp -all -inline -line \
 # the layout go in as SDF. A hold model takes a second pass with the early
 # derates on both sides, whose clock-to-output arcs give the earliest arrival.
 write_sdf -no_timestamp -no_version -digits 6 $work.sdf
-exec python3 flow/handoff_derate.py $::env(HANDOFF_SDC) $work.sdf $work.derated.sdf
+
+# A mux select or an XOR input has a positive and a negative unate arc set
+# to the output. write_sdf gives neither an input edge, and read_sdf would
+# put the last one's delays on both, so each set's sense and delays go to
+# handoff_derate.py, which writes those paths by input edge.
+set senses [open $work.senses w]
+foreach lib_cell [get_lib_cells */*] {
+  set pairs {}
+  foreach arc_set [concat {*}[get_timing_edges -of_objects $lib_cell]] {
+    if {[$arc_set role] eq "combinational"} {
+      dict incr pairs "[get_name [$arc_set from]] [get_name [$arc_set to]]"
+    }
+  }
+  set parallel {}
+  dict for {pins count} $pairs {
+    if {$count > 1} {
+      lappend parallel $pins
+    }
+  }
+  if {![llength $parallel]} continue
+  foreach cell [get_cells -quiet -filter "ref_name == [get_name $lib_cell]"] {
+    foreach edge [concat {*}[get_timing_edges -of_objects $cell]] {
+      set from [get_property [get_property $edge from_pin] lib_pin_name]
+      set to [get_property [get_property $edge to_pin] lib_pin_name]
+      if {"$from $to" in $parallel} {
+        set delays {}
+        foreach name {delay_min_rise delay_max_rise delay_min_fall delay_max_fall} {
+          lappend delays [get_property $edge $name]
+        }
+        puts $senses "[get_full_name $cell] $from $to [get_property $edge sense] $delays"
+      }
+    }
+  }
+}
+close $senses
+
+exec python3 flow/handoff_derate.py $::env(HANDOFF_SDC) $work.senses $work.sdf $work.derated.sdf
 read_sdf $work.derated.sdf
 write_timing_model -library_name ${design}_$corner $work.lib
 
 set passes [list --model $work.lib]
 if {$role eq "hold"} {
-  exec python3 flow/handoff_derate.py --early $::env(HANDOFF_SDC) $work.sdf $work.early.sdf
+  exec python3 flow/handoff_derate.py --early $::env(HANDOFF_SDC) $work.senses $work.sdf $work.early.sdf
   read_sdf $work.early.sdf
   write_timing_model -library_name ${design}_$corner $work.early.lib
   lappend passes --outputs $work.early.lib

@@ -143,6 +143,9 @@ GRT_ADJUSTMENTS      := met1 0.45 met2 0.2 met3 0.1 met4 0.1
 GRT_ANTENNA_MARGIN   := 50
 ROUTE_DIODE          := sky130_fd_sc_hd__diode_2
 ROUTE_ANTENNA_MARGIN := 30
+# Rounds of diodes and rerouting after detailed routing; on the df9c540
+# layout two rounds left one net (runs/signoff07)
+ROUTE_ANTENNA_PASSES := 3
 
 # Nets with more loads than the limit (scan enable, synchronized resets,
 # rotation selects) get a tree of clusters before repair
@@ -172,8 +175,22 @@ CTS_ENTRY_OFFSET     := 12
 # within the 0.40 ns clock transition limit at ss.
 CTS_ROOT_X           := 2045
 CTS_ENTRY_X          := 1492
-CTS_ENTRY_SPACING    := 900
+CTS_ENTRY_SPACING    := 600
 CTS_GATE_CELL        := sky130_fd_sc_hd__sdlclkp_4
+# Each gate has a driver of its own beside it. Gates within CTS_GATE_GROUP um
+# share a branch from the root. Delay cells, with the delay that each adds
+# at ss, bring each gated branch's mean register arrival to within the
+# tolerance (ns) of the register tree's, half the smallest step.
+CTS_GATE_DRIVER      := sky130_fd_sc_hd__clkbuf_8
+CTS_GATE_GROUP       := 300
+CTS_DELAY_CELLS      := sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 \
+                        sky130_fd_sc_hd__clkdlybuf4s18_2 0.40 sky130_fd_sc_hd__clkbuf_2 0.25
+CTS_BALANCE_TOLERANCE := 0.13
+# Load (pF) that each tree driver turns within about 0.30 ns at ss, against
+# the 0.40 ns clock limit, and within the 150 ps register clock pin limit
+# at tt. A net over it is shared out among clones of its driver.
+CTS_MAX_LOAD         := sky130_fd_sc_hd__clkbuf_16 0.14 sky130_fd_sc_hd__clkbuf_8 0.07 \
+                        sky130_fd_sc_hd__clkbuf_4 0.035 sky130_fd_sc_hd__sdlclkp_4 0.03
 CTS_CLUSTER_SIZE     := 24
 CTS_CLUSTER_DIAMETER := 60
 CTS_MAX_WIRE         := 2000
