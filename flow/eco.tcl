@@ -153,6 +153,32 @@ set cells_before [record_cells $block]
 set nets_before [record_nets $block]
 step "state recorded"
 
+# Nets over the antenna rule, by the checker's own report
+proc antenna_nets {file} {
+  utl::teeStringBegin
+  check_antennas -report_file $file
+  set messages [utl::teeStringEnd]
+  if {![regexp {Found (\d+) net violations} $messages -> count]} {
+    error "eco: check_antennas gave no count"
+  }
+  set stream [open $file]
+  set names [regexp -all -inline -line {^Net: (\S+)$} [read $stream]]
+  close $stream
+  set nets {}
+  foreach {line name} $names {
+    lappend nets $name
+  }
+  if {[llength $nets] != $count} {
+    error "eco: $file names [llength $nets] nets, the checker counts $count"
+  }
+  return $nets
+}
+
+# The routing stage can leave a net over the antenna rule, and such a net
+# is routed again with the touched nets, so that it gets its diodes
+set antenna_before [antenna_nets $reports/eco_antenna_before.rpt]
+puts "eco: [llength $antenna_before] nets over the antenna rule before repair"
+
 # ----------------------------------------------------------------------------
 # Clock network held
 # ----------------------------------------------------------------------------
@@ -160,11 +186,8 @@ step "state recorded"
 # trunk is routed again. Registers and clock gates stay free, since the
 # resizer stops (RSZ-3006) where it must buffer a net into a cell that it
 # may not touch, so a leaf net can be routed again after a register is
-# resized. The trunks' double-width rule is taken off while the global router runs, since it
-# stops on a heap underflow (GRT-0183) at such nets, and is put back before
-# the database is written. The trunks are never routed again here.
+# resized. The trunks keep their wires and their double-width rule.
 set clock_network [clock_nets $block {core_clk cfg_clk}]
-set held_rules {}
 set clock_cells {}
 dict for {name kind} $clock_network {
   set net [$block findNet $name]
@@ -174,13 +197,8 @@ dict for {name kind} $clock_network {
     $driver setDoNotTouch 1
     lappend clock_cells $driver
   }
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend held_rules $net $rule
-    $net setNonDefaultRule NULL
-  }
 }
-puts "eco: [dict size $clock_network] clock nets and [llength $clock_cells] cells held, [expr {[llength $held_rules] / 2}] nets with the trunk rule"
+puts "eco: [dict size $clock_network] clock nets and [llength $clock_cells] cells held"
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -355,6 +373,11 @@ set_placement_padding -global -left $::env(DPL_PADDING) -right $::env(DPL_PADDIN
 set_placement_padding -masters $::env(KIT_TIE_CELL) -left 1 -right 1
 detailed_placement
 unlock_cells $locked
+
+# The routing stage's diodes and some tap cells already sit closer to their
+# neighbours than the global padding (211 cells), so legality is checked
+# with the tie cells' padding alone
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 step "legalization"
 
@@ -362,8 +385,8 @@ step "legalization"
 # Nets to route again
 # ----------------------------------------------------------------------------
 # A net is routed again when it is new, its pins changed, or one of its
-# cells was resized or moved. Its wire is removed and the global router
-# gives it new guides. Every other net keeps its guides and wires.
+# cells was resized or moved. Its wire is removed, and every other net keeps
+# its guides and wires.
 proc touched_nets {block cells nets} {
   set touched {}
   foreach net [$block getNets] {
@@ -386,86 +409,129 @@ proc touched_nets {block cells nets} {
   return $touched
 }
 
-proc clear_wires {block touched} {
-  foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+# Boxes of the cells placed since the state given, 0.5 um larger, in bins
+proc placed_boxes {block cells} {
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set bin 10000
+  set bins {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set xl [expr {[$box xMin] - $margin}]
+    set yl [expr {[$box yMin] - $margin}]
+    set xh [expr {[$box xMax] + $margin}]
+    set yh [expr {[$box yMax] + $margin}]
+    for {set x [expr {$xl / $bin}]} {$x <= $xh / $bin} {incr x} {
+      for {set y [expr {$yl / $bin}]} {$y <= $yh / $bin} {incr y} {
+        dict lappend bins $x,$y [list $xl $yl $xh $yh]
+      }
+    }
+  }
+  return $bins
+}
+
+proc near_shape {shape} {
+  upvar 2 bins bins near near
+  if {$near} {
+    return
+  }
+  if {![$shape isVia] && [[$shape getTechLayer] getName] ni {li1 met1 met2}} {
+    return
+  }
+  if {[$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] ni {li1 met1}} {
+    return
+  }
+  set xl [$shape xMin]
+  set yl [$shape yMin]
+  set xh [$shape xMax]
+  set yh [$shape yMax]
+  for {set x [expr {$xl / 10000}]} {$x <= $xh / 10000 && !$near} {incr x} {
+    for {set y [expr {$yl / 10000}]} {$y <= $yh / 10000 && !$near} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach box [dict get $bins $x,$y] {
+        lassign $box bxl byl bxh byh
+        if {$xl <= $bxh && $bxl <= $xh && $yl <= $byh && $byl <= $yh} {
+          set near 1
+          break
+        }
+      }
     }
   }
 }
 
-proc check_clock_nets {clock_network touched} {
-  set leaves 0
-  dict for {name kind} $clock_network {
-    if {![dict exists $touched $name]} {
-      continue
-    }
+# Whether a wire has a shape on li1 to met2 within the boxes given
+proc wire_near {wire bins} {
+  set near 0
+  foreach_shape $wire near_shape
+  return $near
+}
+
+set touched [touched_nets $block $cells_before $nets_before]
+foreach name $antenna_before {
+  if {[dict exists $clock_network $name] && [dict get $clock_network $name] eq "trunk"} {
+    puts "eco: clock trunk $name is over the antenna rule and stays as it is"
+  } else {
+    dict set touched $name 1
+  }
+}
+
+# A new or resized cell can sit under the wires of nets that passed over
+# its site. With those wires held the router left 100 shorts on met1 at such
+# pins, and with them kept for the router to mend it stopped on a broken
+# net (DRT-0206). Nets other than trunks with a shape on li1 to met2 within
+# 0.5 um of a placed cell are therefore routed again as well.
+set bins [placed_boxes $block $cells_before]
+set beside 0
+set trunks 0
+foreach {name wire} $set_aside {
+  if {[dict exists $touched $name] || ![wire_near $wire $bins]} {
+    continue
+  }
+  if {[dict exists $clock_network $name] && [dict get $clock_network $name] eq "trunk"} {
+    incr trunks
+  } else {
+    dict set touched $name 1
+    incr beside
+  }
+}
+puts "eco: $beside nets beside placed cells routed again, $trunks trunks beside them kept"
+
+set leaves 0
+dict for {name kind} $clock_network {
+  if {[dict exists $touched $name]} {
     if {$kind eq "trunk"} {
       error "eco: clock trunk $name was changed"
     }
     incr leaves
   }
-  puts "eco: $leaves clock leaf nets to route again"
 }
-
-set touched [touched_nets $block $cells_before $nets_before]
-check_clock_nets $clock_network $touched
 foreach {name wire} $set_aside {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $touched $name]} {
+  if {$net eq "NULL"} {
     odb::dbWire_destroy $wire
-  } else {
-    odb::dbWire_attach $wire $net
+    continue
+  }
+  odb::dbWire_attach $wire $net
+  if {[dict exists $touched $name]} {
+    odb::dbWire_destroy $wire
   }
 }
-clear_wires $block $touched
-puts "eco: [dict size $touched] nets to route again"
-
-# The global router takes the routed wires as used tracks and routes the
-# nets that it is told have changed; one pin of each touched net is
-# connected again to tell it
-proc route_globally {block nets} {
-  global_route -start_incremental -allow_congestion
-  dict for {name flag} $nets {
-    set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -allow_congestion
-}
-
-route_globally $block $touched
-step "global routing"
-
-# The global router writes guides for every net that it holds, so the
-# untouched nets get their own back
-proc restore_guides {block nets touched} {
-  set restored 0
-  dict for {name before} $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $touched $name] || [lindex $before 1] eq [net_guides $net]} {
-      continue
-    }
-    set_guides $net [lindex $before 1]
-    incr restored
-  }
-  return $restored
-}
-puts "eco: guides restored on [restore_guides $block $nets_before $touched] untouched nets"
+puts "eco: [dict size $touched] nets to route again, $leaves of them clock leaf nets"
 
 # ----------------------------------------------------------------------------
-# Detailed routing of the touched nets alone
+# Global routing and antennas of the touched nets
 # ----------------------------------------------------------------------------
 # A detailed route of the loaded database reads every wire at its layer's
 # default width, so the double-width trunks break their own rule and are
 # rerouted, and 110 of them were left open in a trial. Each net that is not
-# to be routed is therefore held as a special net for the route, its shapes
-# copied into special wires and its own wire and guides set aside, and is
-# given them back afterwards.
+# to be routed is therefore held as a special net, its shapes copied into
+# special wires and its own wire and guides set aside, and is given them
+# back afterwards.
 proc hold_shape {swire shape} {
   if {[$shape isVia]} {
     lassign [$shape getViaXY] x y
@@ -549,160 +615,107 @@ proc clear_pin_access {block} {
   }
 }
 
-# A new or resized cell can sit under the wires of nets that passed over
-# its site, and with those wires held the router left 100 shorts on met1
-# at such pins. Nets other than trunks with a shape on li1 to met2 within
-# 0.5 um of a placed cell are therefore left free, with their wires, for
-# the router to mend.
-proc placed_boxes {block cells} {
-  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-  set bin 10000
-  set bins {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
-      continue
+# Diodes go on the nets being routed, from their global routes. The repair
+# judges every net that is not special and removes the wires of all such
+# nets afterwards, which is why the other nets are held first. Each pass of
+# it frees the cells whose pins it repaired, so it runs one pass at a time,
+# with every cell but the new diodes locked.
+proc repair_routed {block margin} {
+  set cells [record_cells $block]
+  set total 0
+  set diodes 0
+  for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
+    set locked [lock_cells_except $block {}]
+    set total [repair_antennas $::env(ROUTE_DIODE) -ratio_margin $margin -allow_congestion]
+    unlock_cells $locked
+    if {$pass > 1 && $total == $diodes} {
+      break
     }
-    set box [$inst getBBox]
-    set xl [expr {[$box xMin] - $margin}]
-    set yl [expr {[$box yMin] - $margin}]
-    set xh [expr {[$box xMax] + $margin}]
-    set yh [expr {[$box yMax] + $margin}]
-    for {set x [expr {$xl / $bin}]} {$x <= $xh / $bin} {incr x} {
-      for {set y [expr {$yl / $bin}]} {$y <= $yh / $bin} {incr y} {
-        dict lappend bins $x,$y [list $xl $yl $xh $yh]
-      }
+    set diodes $total
+  }
+  dict for {name state} $cells {
+    if {[cell_state [$block findInst $name]] ne $state} {
+      error "eco: antenna repair moved $name"
     }
   }
-  return $bins
+  return $cells
 }
 
-proc near_shape {shape} {
-  upvar 2 bins bins near near
-  if {$near} {
-    return
-  }
-  if {![$shape isVia] && [[$shape getTechLayer] getName] ni {li1 met1 met2}} {
-    return
-  }
-  if {[$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] ni {li1 met1}} {
-    return
-  }
-  set xl [$shape xMin]
-  set yl [$shape yMin]
-  set xh [$shape xMax]
-  set yh [$shape yMax]
-  for {set x [expr {$xl / 10000}]} {$x <= $xh / 10000 && !$near} {incr x} {
-    for {set y [expr {$yl / 10000}]} {$y <= $yh / 10000 && !$near} {incr y} {
-      if {![dict exists $bins $x,$y]} {
-        continue
-      }
-      foreach box [dict get $bins $x,$y] {
-        lassign $box bxl byl bxh byh
-        if {$xl <= $bxh && $bxl <= $xh && $yl <= $byh && $byl <= $yh} {
-          set near 1
-          break
-        }
-      }
-    }
-  }
-}
-
-proc neighbour_nets {block cells touched clock_network} {
+# Held nets other than trunks with a shape on li1 to met2 within 0.5 um of
+# a cell placed since the state given
+proc held_beside {block cells held clock_network} {
   set bins [placed_boxes $block $cells]
-  set neighbours {}
-  set trunks 0
-  foreach net [$block getNets] {
+  set beside {}
+  foreach {net wire guides} $held {
     set name [$net getName]
-    if {[$net isSpecial] || [dict exists $touched $name] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set near 0
-    foreach_shape [$net getWire] near_shape
-    if {!$near} {
-      continue
-    }
-    if {[dict exists $clock_network $name] && [dict get $clock_network $name] eq "trunk"} {
-      incr trunks
-    } else {
-      dict set neighbours $name 1
+    if {[wire_near $wire $bins] && !([dict exists $clock_network $name] && [dict get $clock_network $name] eq "trunk")} {
+      dict set beside $name 1
     }
   }
-  puts "eco: [dict size $neighbours] nets beside placed cells left free, $trunks trunks beside them held"
-  return $neighbours
+  return $beside
 }
 
-proc route_touched {block touched free name} {
-  set held [hold_nets $block [dict merge $touched $free]]
-  puts "eco: $name: [expr {[llength $held] / 3}] nets held, [dict size $touched] routed, [dict size $free] free"
-  clear_pin_access $block
-  set markers [file join $::reports eco_drc_$name.rpt]
-  file delete $markers
-  detailed_route -output_drc $markers -verbose 1
-  set violations [drt::detailed_route_num_drvs]
+proc global_route_nets {block name nets} {
+  global_route -allow_congestion -verbose -congestion_report_file $::reports/congestion_eco_$name.rpt
+  set unguided 0
+  dict for {net_name flag} $nets {
+    set net [$block findNet $net_name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      puts "eco: net $net_name has no guides"
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    error "eco: $unguided nets to route without guides"
+  }
+}
+
+# The touched nets are routed globally and get their diodes. A new diode
+# can block the pins of a held net beside it, and such nets kept their
+# guides and lost their wires in a trial, where the router then found pins
+# outside the guides (DRT-0218). They are therefore given wires back, lose
+# them again, and are routed globally while the nets already routed are
+# special, then get their own diodes, until no diode lands beside a held net.
+global_route_nets $block first $touched
+set held [hold_nets $block $touched]
+set cells [repair_routed $block $::env(ECO_ANTENNA_MARGIN)]
+for {set pass 1} {1} {incr pass} {
+  set beside [held_beside $block $cells $held $clock_network]
+  puts "eco: [dict size $beside] held nets beside new diodes"
+  if {![dict size $beside]} {
+    break
+  }
+  if {$pass > $::env(ECO_ANTENNA_PASSES)} {
+    error "eco: diodes still beside held nets after $::env(ECO_ANTENNA_PASSES) passes"
+  }
   release_nets $held
-  step "detailed routing $name, $violations violations"
-  return $violations
+  dict for {name flag} $beside {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  dict for {name flag} $touched {
+    [$block findNet $name] setSpecial
+  }
+  global_route_nets $block beside$pass $beside
+  set held [hold_nets $block $beside]
+  set cells [repair_routed $block $::env(ECO_ANTENNA_MARGIN)]
+  dict for {name flag} $touched {
+    [$block findNet $name] clearSpecial
+  }
+  set touched [dict merge $touched $beside]
 }
-
-set free [neighbour_nets $block $cells_before $touched $clock_network]
-set violations [route_touched $block $touched $free first]
+puts "eco: [expr {[llength $held] / 3}] nets held, [dict size $touched] routed"
+step "global routing and antenna repair"
 
 # ----------------------------------------------------------------------------
-# Antennas
+# Detailed routing of the touched nets
 # ----------------------------------------------------------------------------
-# Diodes go on the nets that break the rule, those left from the routing
-# stage too. Each round routes again only the nets that got a diode.
-proc antenna_nets {name} {
-  utl::teeStringBegin
-  check_antennas -report_file [file join $::reports eco_antenna_$name.rpt]
-  set messages [utl::teeStringEnd]
-  if {![regexp {Found (\d+) net violations} $messages -> count]} {
-    error "eco: check_antennas gave no count"
-  }
-  return $count
-}
-
-set round 0
-while {[set antennas [antenna_nets $round]] > 0 && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-  incr round
-  puts "eco: antenna round $round on $antennas nets"
-  set cells_round [record_cells $block]
-  set nets_round [record_nets $block]
-  set locked [lock_cells_except $block {}]
-  repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
-  unlock_cells $locked
-
-  # The repair's margin puts diodes on trunks that pass the rule without
-  # them; those are taken off again, so that no trunk is routed again
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $cells_round [$inst getName]]} {
-      continue
-    }
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net ne "NULL" && [dict exists $clock_network [$net getName]] && [dict get $clock_network [$net getName]] eq "trunk"} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  puts "eco: $removed diodes on clock trunks taken off"
-
-  set diode_nets [touched_nets $block $cells_round $nets_round]
-  check_clock_nets $clock_network $diode_nets
-  clear_wires $block $diode_nets
-  route_globally $block $diode_nets
-  puts "eco: guides restored on [restore_guides $block $nets_round $diode_nets] untouched nets"
-  set round_free [neighbour_nets $block $cells_round $diode_nets $clock_network]
-  set violations [route_touched $block $diode_nets $round_free antenna$round]
-  set touched [dict merge $touched $diode_nets]
-  set free [dict merge $free $round_free]
-}
+clear_pin_access $block
+set markers [file join $reports eco_drc.rpt]
+file delete $markers
+detailed_route -output_drc $markers -verbose 1
+set violations [drt::detailed_route_num_drvs]
+release_nets $held
+step "detailed routing, $violations violations"
 
 # ----------------------------------------------------------------------------
 # Checks of the routed result
@@ -802,7 +815,6 @@ proc open_pins {net} {
 
 set failures {}
 
-set markers [file join $reports eco_drc_[expr {$round ? "antenna$round" : "first"}].rpt]
 if {![file exists $markers]} {
   lappend failures "router marker file $markers missing"
 } else {
@@ -843,26 +855,21 @@ if {$opens} {
 }
 
 set changed_wires 0
-set mended 0
 dict for {name before} $nets_before {
   set net [$block findNet $name]
   if {$net eq "NULL" || [dict exists $touched $name]} {
     continue
   }
-  set same [expr {[lindex $before 2] eq [net_wire $net] && [lindex $before 1] eq [net_guides $net]}]
-  if {[dict exists $free $name]} {
-    incr mended [expr {!$same}]
-  } elseif {!$same} {
+  if {[lindex $before 2] ne [net_wire $net] || [lindex $before 1] ne [net_guides $net]} {
     incr changed_wires
     puts "eco: held net $name has a new wire or guides"
   }
 }
-puts "eco: [dict size $free] free nets, $mended of them with changed wires"
 if {$changed_wires} {
   lappend failures "$changed_wires held nets changed"
 }
 
-set antennas [antenna_nets final]
+set antennas [llength [antenna_nets $reports/eco_antenna.rpt]]
 if {$antennas} {
   lappend failures "$antennas nets over the antenna rule"
 }
@@ -905,9 +912,6 @@ puts [format "eco: %d cells added (%.1f um2), %d resized (%.1f um2 now), %d of t
   [llength $hold_cells] [cell_area $block $hold_cells]]
 puts "eco: [dict size $touched] nets routed again"
 
-foreach {net rule} $held_rules {
-  $net setNonDefaultRule $rule
-}
 global_connect
 step "done"
 

@@ -222,7 +222,10 @@ ECO_CAP_MARGIN       := 10
 ECO_WIRE_LENGTH      := 200
 ECO_MAX_UTIL         := 60
 ECO_PASSES           := 1000
-ECO_ANTENNA_ROUNDS   := 3
+# Routed nets get diodes from their global routes, with the margin (%) of
+# the global routing stage, in passes of the repair
+ECO_ANTENNA_MARGIN   := 50
+ECO_ANTENNA_PASSES   := 5
 
 # ----------------------------------------------------------------------------
 # Fill
