@@ -232,7 +232,7 @@ constraints, flow, run records and documents gave rows L1 to L6 below.
 =============================
 
 The state of each covering test or run is listed below. The full sign-off
-figures come from runs/signoff06, a clean-checkout run of commit e449fe0.
+figures come from runs/signoff08, a clean-checkout run of commit 899b2f6.
 
 === =======================================================================
 ID  State
@@ -240,48 +240,53 @@ ID  State
 R1  model schedule check passes and fails on a dropped hold; RTL assertions
     fire on broken tables in the layer engine unit bench, the proof hold
     of rule f included; bench bit-exact; gatesim 24 of 24 on the final
-    netlist (runs/signoff06)
+    netlist (runs/signoff08)
 R2  schedule has no word hazard; the RTL scoreboard fires on swapped edges
-    in the unit bench; bench bit-exact; gatesim passes (runs/signoff06)
+    in the unit bench; bench bit-exact; gatesim passes (runs/signoff08)
 R3  bench run search1 passes with both frames; the model shows that a flip
     against the restored value would change their status words
 R4  bench run exhausted passes (16 hypotheses, lists done, no candidates),
-    on the RTL and in gatesim (runs/signoff06)
+    on the RTL and in gatesim (runs/signoff08)
 R5  bench runs malformed and reset_core pass
 R6  bench runs reset_core, reset_cfg and reset_both pass, also in gatesim;
     the port unit bench sweeps 80 start offsets for each reset
 R7  sdc check of the full sign-off passes in both modes, 23 of 23
-    (runs/signoff06)
+    (runs/signoff08)
 R8  electrical check of the full sign-off fails on the cstate1 dout1 pins,
-    up to 149.1 fF against 27.56 fF, whose routes detour along the gcell
-    row that the macro's north edge cuts (runs/signoff06, signoff/pending)
+    up to 71.0 fF against 27.56 fF, whose routes detour along the row
+    above the macro, and on 261 transition pins at ss (runs/signoff08,
+    signoff/pending)
 R9  grid and macros checks of the full sign-off pass, 7 of 7 and 11 of 11
-    (runs/signoff06)
+    (runs/signoff08)
 R10 density by region recorded at the trial placement (runs/)
 R11 model packing check passes and fails on stream order; bench workload
     frame_cycles 10,924
 S1  bench run convergence passes with case1_root
 S2  bench run backpressure passes with random dec_ready and long stalls
-S3  clocks check of the full sign-off: port skew 0.447 ns, within the
-    0.5 ns that holds with macros, at every corner; the setup check still
-    misses by 0.100 ns on llr_data[34] (runs/signoff06, signoff/pending)
+S3  clocks check of the full sign-off passes: port skew 0.459 ns within
+    the 0.5 ns that holds with macros; setup and hold pass at every corner
+    in both modes (runs/signoff08)
 S4  bench reset runs at 320 ns pass; the port unit bench shows repeated
     reads at 120 ns and none from 140 ns
-L1  the flow's extracted view of the 9eebc43 layout agrees with the
-    sign-off's (runs/route07); make signoff builds those reports of the
-    routed database; the ECO stage has not converged (runs/route08) and is
-    not in the chain
-L2  scripts/clock_transition.py fails: 118 of 8,081 clock pins over
-    0.40 ns at ss (runs/signoff06, signoff/pending)
-L3  clocks check passes on port skew, fails on clock-pin slew at tt;
-    hold passes at every corner; scripts/clock_routing.py fails on 615
-    pieces off met3 and met4 (runs/cts02, runs/signoff06)
-L4  the LEF abstract check passes on the runs/signoff06 views; the
-    Liberty check fails on 2 of 704 arcs, both of dec_ready, by 49 to 50 ps
-    against 20 ps (signoff/pending); every hand-off SDC is read by a bare
-    sta without error
-L5  specification section 12 gives the runs/signoff06 figures and names
+L1  the flow's extracted view agrees with the sign-off's (runs/route07);
+    make signoff builds those reports of the routed database; the ECO
+    stage has not given a routed database in three ways of routing only
+    the touched nets (runs/route05, route08, route09) and is not in the
+    chain
+L2  scripts/clock_transition.py fails: 14 of 8,753 clock pins on 3 nets
+    over 0.40 ns at ss, worst 0.548 ns (runs/signoff08, signoff/pending)
+L3  clocks check passes (port skew 0.459 ns, clock-pin slew 137 ps at tt);
+    hold passes at every corner before any hold buffer that the sign-off
+    flags; the builder's top is replaced by a root at the lane centre with
+    branches placed by script (runs/cts03); scripts/clock_routing.py fails
+    on 888 pieces and vias off met3 and met4, mostly pin access a few um
+    past its 2 um reach (runs/signoff08, signoff/pending)
+L4  the LEF abstract check and the Liberty check pass on the runs/signoff08
+    views (worst arc 4.5 ps); every hand-off SDC is read by a bare sta
+    without error
+L5  specification section 12 gives the runs/signoff08 figures and names
     each miss
-L6  scripts/scan_enable.py passes: 7,009 pins, worst transition 0.685 ns,
-    worst delay 6.34 ns against 23.2 ns (runs/signoff06)
+L6  scripts/scan_enable.py fails on 2 of 7,009 pins over 0.75 ns at ss
+    (0.790 ns); the delay, 6.71 ns against 23.1 ns, passes
+    (runs/signoff08, signoff/pending)
 === =======================================================================

@@ -417,84 +417,89 @@ each active macro and the logic power of the workload run.
 ==================
 
 The core_clk pin stands on the south edge in the channel beside the lane
-region. Two clkbuf_16 entry buffers, placed by the flow, bring the clock up
-the channel between the cstate and posterior macros: one 12 um inside the
-core above the pin, and one halfway to the centre band. The root buffer
-stands at the centre of the lane region, at (2,065, 1,069) um. It drives the
-two top buffers of the tree builder, one of the register tree and one of the
-tree that feeds the clock gates. The builder grows binary levels below them
-with leaf clusters of up to 24 registers within 60 um, builds a tree below
-each of the 21 clock gates, and balances the gated branches against the free
-ones with delay buffers. Each clock gate is an sdlclkp_4 at the centre of the
-registers that it gates. The macro clock pins are taken off the builder's
-tree and hung, port by port, on the free leaf that clocks most registers on
-that port's read data, or on the nearest free leaf for a write or unused
-port, so that each macro is balanced with the registers that capture it.
+region. Three clkbuf_16 entry buffers, placed by the flow about every
+600 um, bring the clock up the channel between the cstate and posterior
+macros to the root buffer at the centre of the lane region, at
+(2,065, 1,069) um.
+
+The tree builder grows the register tree, with leaf clusters of up to 24
+registers within 60 um, and a tree below each of the 21 clock gates. The
+top that it builds above them is removed, because it starts at the pin and
+balances the gates with chains of delay buffers. The root drives a branch
+buffer beside it for the register tree's root and one for each group of
+gates within 300 um of each other, and each branch has a clkbuf_16 repeater
+about every 600 um. Each clock gate is an sdlclkp_4 at the centre of the
+registers that it gates, with a clkbuf_8 driver of its own beside it, so
+that the nets above the gates drive buffers only and the global router keeps
+them on the clock layers. Delay cells in front of each gate's driver bring
+the mean clock arrival of its registers to within 0.13 ns of the register
+tree's at ss. A tree net whose load is over its driver's limit (0.14 pF for
+a clkbuf_16) is shared out among clones of the driver, from the leaves up,
+so that no level is added.
+
+The macro clock pins are taken off the builder's tree and hung, port by
+port, on the free leaf that clocks most registers on that port's read data,
+or on the nearest free leaf for a write or unused port, so that each macro
+is balanced with the registers that capture it.
 
 Every net of the tree has the clock net type, and every net above the leaf
 buffers carries a non-default rule of twice the minimum width and spacing,
 given before global routing so that the router reserves the tracks on met3
-and met4. The global router still puts a net that drives a clock gate on the
-signal layers, since it counts the gate's clock pin as a register clock, and
-it gives a few other trunks met1 and met2 pieces in the cstate read strip.
-cfg_clk has a small tree beside the register port, behind its own entry
-buffer.
+and met4. cfg_clk has a small tree beside the register port, behind its own
+entry buffer.
 
-The figures of the routed layout of runs/signoff06 are listed below, at
-ss_100C_1v60 on the extracted wires without derates (scripts/physical_figures.py).
-That layout had leaf clusters of 40 within 100 um; the present clusters have
-not yet had a full run.
+The figures of the routed layout of runs/signoff08 (commit 899b2f6) are
+listed below, at ss_100C_1v60 on the extracted wires without derates
+(scripts/physical_figures.py), with the sign-off's clocks check and the
+project's clock scripts.
 
 ================================================  ================================  ==========
-Figure                                            runs/signoff06                    Plan
+Figure                                            runs/signoff08                    Plan
 ================================================  ================================  ==========
-core_clk insertion delay, registers               4.62 to 6.01 ns                   about 3 ns
-core_clk insertion delay, macro clock pins        5.43 to 5.87 ns                   balanced
-Worst skew, registers that exchange data          0.928 ns                          0.3 ns
-Port registers against their mean (clocks check)  0.447 ns, pass                    0.5 ns
-Clock-pin transition at tt (clocks check)         330 ps, 1,161 of 6,988 pins over  150 ps
-Clock-net transition at ss (clock_transition.py)  118 of 8,081 pins over            0.40 ns
-Trunk wire off met3 and met4 (clock_routing.py)   615 pieces                        none
+core_clk insertion delay, registers               4.05 to 5.00 ns, mean 4.51 ns     about 3 ns
+core_clk insertion delay, macro clock pins        4.48 to 4.74 ns                   balanced
+Worst skew, registers that exchange data          0.654 ns                          0.3 ns
+Port registers against their mean (clocks check)  0.459 ns, pass                    0.5 ns
+Clock-pin transition at tt (clocks check)         137 ps, pass                      150 ps
+Clock-net transition at ss (clock_transition.py)  14 of 8,753 pins over             0.40 ns
+Trunk wire off met3 and met4 (clock_routing.py)   888 pieces and vias               none
 ================================================  ================================  ==========
 
 The core_clk tree of that layout is listed below by level, as
 scripts/clock_tree_report.py prints it from the routed database: the cells
-N stages from the pin, their nets, the register and macro clock pins on those
-nets, the routed wire by layer and the rising arrival at ss on the extracted
-wires without derates.
+N stages from the pin, their nets, the register and macro clock pins on
+those nets, the routed wire by layer and the rising arrival at ss on the
+extracted wires without derates.
 
-=====  ==========================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
-Level  Cells                       Nets  Registers  Macros  met1 um  met2 um  met3 um  met4 um  Arrival min ns  Arrival max ns
-=====  ==========================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
-0      clock pin 1                    1          0       0      0.0      3.0      2.3     27.9           0.075           0.075
-1      clkbuf_16 1                    1          0       0      0.0      4.1      8.3    789.5           0.428           0.428
-2      clkbuf_16 1                    1          0       0      0.9      1.0    566.2    245.7           0.862           0.862
-3      clkbuf_16 1                    1          0       0    181.2    130.4    864.1    899.6           1.560           1.583
-4      clkbuf_16 2                    2          0       0    148.0     23.3    263.9    167.3           2.022           2.122
-5      clkbuf_16 3                    3          0       0      8.3     12.8   1532.7   1012.8           2.266           2.838
-6      clkbuf_16 5                    5          0       0     91.9     37.9   1481.2    548.8           2.513           3.432
-7      clkbuf_16 5, sdlclkp_4 3       8          0       0     16.1     29.8    219.4    199.9           2.774           3.827
-8      clkbuf_16 8                    8          0       0     54.3    131.9   1825.2    682.8           2.996           4.295
-9      clkbuf_16 19                  19          2       0    949.9   1089.6   6164.6   4255.4           3.234           5.227
-10     clkbuf_16 127, sdlclkp_4 2   129       2744       2  17681.7  12338.7   1909.2    174.8           3.447           5.869
-11     clkbuf_16 9, sdlclkp_4 2      11          0       0     78.1    150.7   1705.9   1214.1           3.662           5.131
-12     clkbuf_16 44, sdlclkp_4 1     45        354       0   2365.8   1761.9   2177.6    777.9           3.875           5.551
-13     clkbuf_16 27                  27        102       0   3343.8   4558.6   5007.9   3616.8           4.088           5.351
-14     clkbuf_16 146, sdlclkp_4 1   147       3045      18  21114.8  16956.4   3273.5    579.0           4.412           5.819
-15     clkbuf_16 3                    3          0       0     31.4     24.8    559.7    118.3           4.699           5.285
-16     clkbuf_16 7, sdlclkp_4 2       9         48       0    374.7    348.4    171.3     25.8           4.914           5.607
-17     clkbuf_16 2, sdlclkp_4 10     12          0       0     45.9     68.5    388.1    230.1           5.222           5.359
-18     clkbuf_16 18                  18         96       0    633.2    682.0   1734.7    920.3           5.512           5.681
-19     clkbuf_16 40                  40        480       0   2622.5   3046.9    935.4      0.0           5.786           6.012
-All                                 490       6871      20  49742.4  41400.7  30791.2  16486.8
-=====  ==========================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
+=====  =========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
+Level  Cells                                                                      Nets  Registers  Macros  met1 um  met2 um  met3 um  met4 um  Arrival min ns  Arrival max ns
+=====  =========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
+0      clock pin 1                                                                   1          0       0      0.0      3.0      2.3     27.9           0.075           0.075
+1      clkbuf_16 1                                                                   1          0       0      0.0      2.7      7.8    527.7           0.388           0.388
+2      clkbuf_16 1                                                                   1          0       0      1.4      3.1     15.2    505.5           0.746           0.746
+3      clkbuf_16 1                                                                   1          0       0      0.0      0.3    545.1      0.0           1.118           1.118
+4      clkbuf_16 1                                                                   1          0       0     15.6     13.3      0.0      0.0           1.426           1.427
+5      clkbuf_16 5                                                                   5          0       0     74.4     43.2   1626.9    473.5           1.708           1.777
+6      clkbuf_16 4, clkdlybuf4s25_2 1                                                5          0       0    334.3    280.6    713.2    307.8           1.995           2.205
+7      clkbuf_16 3, clkbuf_2 1, clkbuf_8 1, clkdlybuf4s25_2 1, clkdlybuf4s50_2 2     8          0       0     75.8     63.5    841.0     45.1           2.300           2.982
+8      clkbuf_16 3, clkbuf_8 2, clkdlybuf4s18_2 2, sdlclkp_4 1                       8          0       0    131.0    115.2   1211.6    321.0           2.592           3.320
+9      clkbuf_16 8, clkbuf_8 2, sdlclkp_4 2                                         12          0       0    211.2    260.4   2825.4    813.3           3.077           3.514
+10     clkbuf_16 16, clkbuf_8 16, sdlclkp_4 2                                       34          0       0    721.0    726.9   4433.1   2429.7           3.443           3.947
+11     clkbuf_16 51, sdlclkp_4 16                                                   67          4       0    901.7   1534.1   9554.6   9075.1           3.740           4.577
+12     clkbuf_16 224                                                               224       1290       0  11775.5  10063.7  11596.1  10458.5           4.058           5.003
+13     clkbuf_16 460                                                               460       5577      20  36356.6  28780.0   3676.1    142.2           4.316           4.749
+All                                                                                828       6871      20  50598.5  41889.8  37048.3  25127.3
+=====  =========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 
-The insertion delay misses the plan's 3 ns because a clkbuf_16 takes 0.3 to
-0.5 ns a stage at ss and the builder's binary levels, the latency balancing
-and the entry give 13 to 15 stages. A tree placed wholly by script with nine
-stages had a lower mean but a wider spread (runs/cts02). Port budgets count
-from the mean clock arrival at the registers, so the insertion delay from the
-pin does not consume them.
+The insertion delay misses the plan's 3 ns. A clkbuf_16 takes 0.25 to
+0.4 ns a stage at ss, the pin lies 1.6 mm from the root, and the builder's
+register tree below the root has seven or eight levels. The skew between registers
+that exchange data misses the plan's 0.3 ns: the builder's trees spread
+their own registers by up to 0.5 ns, and the snapshot registers beside
+snap0 and snap1 are the latest. Port budgets count from the mean clock
+arrival at the registers, so the insertion delay from the pin does not
+consume them. The trunk pieces off met3 and met4 are mostly pin access that
+runs a few um past the 2 um that the script allows (signoff/pending).
 
 13 Timing
 =========
