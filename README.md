@@ -9,59 +9,56 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block, signal wires on met1 to met4 (runs/signoff06 layout, commit e449fe0)](runs/figures/final_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff08 layout, commit 899b2f6)](runs/figures/final_routed.png)
 
 ## Status
 
 The design is **not signed off**. `make signoff` ran from a clean checkout
-at commit e449fe0 through every stage, the hand-off views, the full sign-off
-in both modes at every corner and the project's own checks (runs/signoff06;
-runs/signoff.csv is recorded from it). The sign-off ended SIGNOFF FAIL with
-22 checks passed. Hold, port skew, antenna, parasitics, routing, DRC, LVS,
-gate-level simulation and IR pass on this layout. The misses are listed in
-signoff/pending and in the table below.
+at commit 899b2f6 through every stage, the hand-off views, the full sign-off
+in both modes at every corner and the project's own checks (runs/signoff08;
+runs/signoff.csv is recorded from it, and handoff/ holds its views). The
+sign-off ended SIGNOFF FAIL with 26 checks passed. Setup and hold pass at
+every corner in both modes, and so do port skew, the clock-pin slew at tt,
+equivalence, antenna, parasitics, routing, DRC, LVS, gate-level simulation
+and IR. slack and clocks failed only on their pending rows, which had
+nothing left under them and are gone, and rebuilt on the hand-off views of
+the earlier layout, which are now replaced. The one open sign-off check is
+electrical, and three of the project's own checks fail: clock_routing,
+clock_transition and scan_enable. Each miss stands in signoff/pending.
 
-Commit df9c540 and later change the clock tree stage for two of those
-misses: macro clock pins join only leaves of the free tree (in
-runs/signoff06 the snapshot macros' clk0 joined a gated leaf, so equiv and
-rtl failed on those two pins), and the leaf clusters go back to 24 registers
-within 60 um for the clock-pin slew at tt. That stage was run on a trial
-placement only; no full run has been made of these commits. The committed
-hand-off views (handoff/) are those of runs/signoff06.
+The table gives the targets against runs/signoff08 (commit 899b2f6).
 
-The table gives the targets against runs/signoff06 (commit e449fe0).
-
-| Target | Limit | runs/signoff06 |
+| Target | Limit | runs/signoff08 |
 |---|---|---|
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles |
 | Line and branch coverage | 90% each | 99.59%, 99.26% |
 | Mutants, all modules / control | 85% / 70% | 90% / 85% |
 | Gate-level bench | all runs pass | 24 of 24 |
-| Final netlist against the RTL and the synthesized netlist | proved | **fails on 2 macro clock inputs** (snap0, snap1 clk0) |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | **-0.100 ns** (2 endpoints, llr_data[34] input) |
-| Hold at ss / tt / ff | 0 ns | +0.294 / +0.111 / +0.039 ns |
-| Port skew (with macros) | 0.5 ns | 0.447 ns |
-| Clock-pin transition at tt | 150 ps | **330 ps on 1,161 of 6,988 pins** |
-| Max transition, data nets | 0.75 ns | **353 pins over at ss** (worst 2.459 ns) |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **118 pins on 14 nets over at ss** (worst 1.002 ns) |
-| Capacitance | Liberty | **6 pins over at ss** (cstate1 dout1 up to 149.1 fF) |
+| Final netlist against the RTL and the synthesized netlist | proved | pass (3 of 21,669 rtl compare points on 20,000 random cycles) |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.102 ns |
+| Hold at ss / tt / ff | 0 ns | +0.251 / +0.089 / +0.028 ns |
+| Port skew (with macros) | 0.5 ns | 0.459 ns |
+| Clock-pin transition at tt | 150 ps | 137 ps |
+| Max transition, data nets | 0.75 ns | **261 pins over at ss** on 45 nets (worst 2.398 ns) |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **14 pins on 3 nets over at ss** (worst 0.548 ns) |
+| Capacitance | Liberty | **7 pins over at ss** (next_beat[0]/Q 479.8 fF against 365.3 fF; cstate1 dout1 up to 71.0 fF) |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) |
-| Power on the bench workload | | 125.2 mW |
+| Power on the bench workload | | 133.4 mW |
 | Starting utilization | 45% | 44.71% (45.41% with scan twins) |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 |
-| Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | **fails: 615 pieces off met3/met4**; every trunk has the rule |
-| core_clk insertion delay at ss (plan) | about 3 ns | 4.62 to 6.01 ns, mean 5.44 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.928 ns worst |
+| Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | **fails: 888 pieces and vias off met3/met4**, mostly pin access past its 2 um reach; every trunk has the rule |
+| core_clk insertion delay at ss (plan) | about 3 ns | 4.05 to 5.00 ns, mean 4.51 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.654 ns worst |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass: 7,009 pins, worst 0.685 ns transition, 6.34 ns delay against 23.2 ns |
-| Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | **LEF passes; Liberty fails on 2 of 704 arcs** (dec_ready, 50 ps against 20 ps) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | **fails: 2 pins over 0.75 ns** (0.790 ns); delay 6.71 ns against 23.1 ns |
+| Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (worst Liberty arc 4.5 ps) |
 
-runs/excerpts/signoff06.txt holds the sign-off verdict lines, and
-runs/excerpts/signoff06_paths.txt the worst setup and hold paths of each
-path group at ss, tt and ff. The figures of earlier layouts are in
-runs/signoff03 and runs/signoff04.
+runs/excerpts/signoff08.txt holds the sign-off verdict lines and the own
+checks' summaries, and runs/excerpts/signoff08_paths.txt the worst setup and
+hold paths of each path group at ss, tt and ff. The figures of earlier
+layouts are in runs/signoff03 to runs/signoff07.
 
 ## RTL freeze
 
@@ -83,19 +80,21 @@ south and north ones.
 
 ## Known misses
 
-- Setup: two west input ports miss by up to 0.100 ns, since their input
-  registers' clocks arrive 0.44 ns before the mean that the budget counts
-  from.
-- Transition and capacitance: no ECO stage repairs on the extracted wires
-  yet. flow/eco.tcl (make eco) is in the repository, but its detailed route
-  of the touched nets has not converged (runs/route08). The cstate1 dout1
-  routes detour along the gcell row that the macro's north edge cuts
-  (runs/signoff06).
-- Clock tree: the builder's binary levels and its latency balancing give
-  an insertion delay of about 5.4 ns at ss, against the plan's 3 ns, and
-  skew up to 0.93 ns between registers that exchange data (runs/cts02).
-  Nets that drive clock gates are routed on the signal layers, and
-  fourteen trunk nets are over the 0.40 ns clock transition limit.
+- Transition and capacitance: 45 nets at ss, the worst of them repair
+  buffers' nets routed round the cstate macros on met1 and met2 with 20 to
+  51 diodes. Nothing repairs after the antenna repair, and the flow's wire
+  model is kinder than the extraction (runs/route10). The ECO stage on the
+  extracted wires has not given a routed database in three ways of routing
+  only the touched nets (runs/route05, route08, route09), so it is not in
+  the chain.
+- Clock nets: three nets of the snapshot datapath clock, whose loads lie
+  by snap0 and snap1, are over 0.40 ns at ss (worst 0.548 ns), and trunk
+  wire leaves met3 and met4 for a few um at many pins.
+- Clock tree against the plan: insertion delay 4.05 to 5.00 ns at ss
+  against about 3 ns, and 0.654 ns of skew between registers that exchange
+  data against 0.3 ns. Neither has a limit of its own; the sign-off's
+  clock checks pass.
+- Scan enable: two pins of the scan-enable tree are over 0.75 ns at ss.
 - Six mutants survive; runs/function02 gives the reasoning for each.
 
 ## Size
@@ -103,9 +102,9 @@ south and north ones.
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff03 holds
-41,988 standard cells of 487,728 um2, antenna diodes included, besides 48,668
-taps and the fill, at 48.6% of the core.
+36,000, so LANES stays 16. The layout of runs/signoff08 holds
+40,933 standard cells of 481,901 um2, antenna diodes included, besides the
+taps and the fill, at 48.5% of the core.
 
 ## Using it
 
@@ -126,10 +125,10 @@ build/flow and reruns only when the content of its inputs changes:
 | `make synth` | synthesis |
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
-| `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, clock trees, root and entry buffers placed by script, macro clock pins on their read registers' leaves, repair of setup and hold against the tree, trunk rule |
-| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with two rounds of diodes, fill |
+| `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, the builder's register and gate trees, macro clock pins on their read registers' leaves, the builder's top replaced by an entry chain, root, branches and gate drivers placed by script, heavy tree nets shared among cloned drivers, gated branches balanced with delay cells, repair of setup and hold against the tree, trunk rule |
+| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, fill |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | ECO round on the routed database (not yet converging, runs/route08; not in the chain) |
+| `make eco` | ECO round on the routed database (no routed database yet, runs/route09; not in the chain) |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlists with and without supply pins, SPEF of each corner, stand-alone SDC of each mode, Liberty models at ss_100C_1v60 and ff_n40C_1v95, in build/flow/handoff |
