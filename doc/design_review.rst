@@ -272,8 +272,8 @@ L1  the flow's extracted view agrees with the sign-off's (runs/route07);
     make signoff builds those reports of the routed database; the ECO
     stage has not given a routed database in three ways of routing only
     the touched nets (runs/route05, route08, route09) and is not in the
-    chain; the flow's wire model has 1.5 times less resistance than the
-    slow extraction, and a trial with a fitted model did not reach a routed
+    chain; the slow extraction has 1.5 times the resistance of the flow's
+    wire model, and a trial with a fitted model did not reach a routed
     database (runs/route10)
 L2  scripts/clock_transition.py fails: 14 of 8,753 clock pins on 3 nets
     over 0.40 ns at ss, worst 0.548 ns (runs/signoff08, signoff/pending)
