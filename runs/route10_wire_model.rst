@@ -67,3 +67,27 @@ routed database, and the setup figures on the global routes fell by more
 than a nanosecond, which was not traced before this record. None of it is
 in the flow: the platform's wire model and a single antenna repair remain,
 and the electrical row of signoff/pending stands.
+
+A second trial kept the platform's wire model and put the repair after the
+antenna repair into a session of its own, read from the written
+6_1_global database, which avoids both errors (/var/cache/addax-ldpc/ck4,
+four threads). On the global-route estimate the repair took the pins over
+the transition limit from 179 to 43 and left setup at -0.01 ns and hold at
++0.04 ns. Routed, given diodes and extracted, the result was worse than
+runs/signoff08 on transition and no better on timing:
+
+=====================================  ====================  ====================
+Figure (flow's extracted reports)      runs/signoff08        second trial
+=====================================  ====================  ====================
+Setup WNS at ss                        +0.102 ns             +0.107 ns
+Hold WNS at ss / tt / ff               +0.251 / +0.089 /     +0.226 / +0.079 /
+                                       +0.028 ns             +0.024 ns
+Transition over 0.75 ns, ss / tt / ff  261 / 42 / 33 pins    482 / 48 / 30 pins
+Capacitance over at ss                 7 pins                9 pins
+=====================================  ====================  ====================
+
+The detailed route again needed antenna rounds (44 nets, then 98, 8 and 4
+violations at the repair's margin), so the repaired nets took diodes once
+more, and the repair had judged them on the kinder wire model. Neither
+trial is in the flow.
+

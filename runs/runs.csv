@@ -34,3 +34,4 @@ cts03,own top of the core_clk tree on a 4-thread rebuild of df9c540 (flow extrac
 route09,ECO round with every other net held on the df9c540 routed database (t5 checkpoint extracted; the stage itself stops on 15 antenna nets),-1.229,-16.550,-0.006,,0,
 signoff08,make signoff from a clean checkout at 899b2f6 (own clock top; setup, hold, port skew and clock-pin slew pass; electrical open),0.102,0.000,0.028,0,0,481901
 route10,wire model fitted to the signoff08 extraction and tried at global routing (flow estimate on the re-route after repair; stopped on EST-0104),-1.410,-13.980,0.020,0,,
+route10,second trial: repair after the antenna repair in its own session on the platform wire model (flow extracted reports; transition 482 pins at ss),0.107,0.000,0.024,0,0,
