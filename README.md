@@ -60,6 +60,35 @@ checks' summaries, and runs/excerpts/signoff08_paths.txt the worst setup and
 hold paths of each path group at ss, tt and ff. The figures of earlier
 layouts are in runs/signoff03 to runs/signoff07.
 
+## Release 1.0
+
+Release 1.0 is commit 3741602 (runs/release01). A clean checkout of it ran
+`make signoff` and then `signoff run signoff/addax_ldpc.toml --release`;
+the run rebuilt the layout of runs/signoff08 byte for byte, so the figures
+of the table above are the release's figures. The verdicts were SIGNOFF
+OPEN with 29 checks passed and electrical open, and under the release bars
+SIGNOFF FAIL with 30 passed and electrical failed. The committed hand-off
+views passed the rebuilt check.
+
+**The release is not signed off.** Signed off in the sense of each check
+passing are function, equivalence, timing in both modes at every corner
+with the aging derate, port budgets and skew, clock-pin slew, antenna,
+parasitics, routing, DRC, LVS, the power grid and IR, and the hand-off
+views. Still open, each with its row in signoff/pending:
+
+- electrical: 261 pins over the 0.75 ns transition limit at ss on 45 nets
+  (worst 2.398 ns) and 7 pins over their capacitance limit, mostly repair
+  buffers' nets routed round the cstate macros with many diodes;
+- clock nets: 14 pins on 3 snapshot trunk nets over 0.40 ns at ss
+  (scripts/clock_transition.py, worst 0.548 ns);
+- clock routing: 888 trunk pieces and vias off met3 and met4
+  (scripts/clock_routing.py), mostly pin access past its 2 um reach;
+- scan enable: 2 pins over 0.75 ns at ss (scripts/scan_enable.py,
+  0.790 ns).
+
+Later commits change only records and documents; the layout of the
+release is built by `make signoff` from 3741602.
+
 ## RTL freeze
 
 The RTL is frozen at commit a6a84c4 (its rtl/ is unchanged since commit
