@@ -36,3 +36,4 @@ signoff08,make signoff from a clean checkout at 899b2f6 (own clock top; setup, h
 route10,wire model fitted to the signoff08 extraction and tried at global routing (flow estimate on the re-route after repair; stopped on EST-0104),-1.410,-13.980,0.020,0,,
 route10,second trial: repair after the antenna repair in its own session on the platform wire model (flow extracted reports; transition 482 pins at ss),0.107,0.000,0.024,0,0,
 release01,release 1.0: make signoff and signoff run --release from a clean checkout at 3741602 (layout of signoff08 rebuilt byte for byte; electrical open),0.102,0.000,0.028,0,0,481901
+route11,buffers at the corners of paths round the macros (trial from the signoff08 fanout trees; 406 drivers unannotated in the extraction; not in the flow),-1.395,-28.227,0.043,0,0,

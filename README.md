@@ -115,7 +115,10 @@ south and north ones.
   model is kinder than the extraction (runs/route10). The ECO stage on the
   extracted wires has not given a routed database in three ways of routing
   only the touched nets (runs/route05, route08, route09), so it is not in
-  the chain.
+  the chain. Buffers at the corners of each path round the macros were
+  tried from the fanout trees (runs/route11); its extraction left 406
+  drivers without parasitics, so it gave no comparable figure and is not
+  in the flow.
 - Clock nets: three nets of the snapshot datapath clock, whose loads lie
   by snap0 and snap1, are over 0.40 ns at ss (worst 0.548 ns), and trunk
   wire leaves met3 and met4 for a few um at many pins.
