@@ -658,8 +658,9 @@ set y [expr {[$core yMin] / double($dbu) + $::env(CTS_ENTRY_OFFSET)}]
 insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net cfg_clk -location [list $x $y] \
   -buffer_name cfg_clk_entry_1 -net_name clknet_cfg_clk_entry_1
 
-# Clock nets longer than the limit are split. The trunks lie on met3 and
-# met4, where a clkbuf_16 drives 2 mm within the clock transition limit.
+# The wire from each clock pin to the first buffer is split where it passes
+# the limit. The command leaves the nets below the root alone, so a lower
+# limit did not change the tree (runs/cts04).
 repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
 set_propagated_clock [all_clocks]
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Repair on extracted parasitics, routing only touched nets
+# eco.tcl  ECO buffers legalized, touched nets routed again
 # ============================================================================
 
 set_thread_count $::env(FLOW_THREADS)
@@ -17,41 +17,15 @@ proc step {name} {
 }
 
 # ----------------------------------------------------------------------------
-# Views, extracted parasitics and constraints
+# Routing setup
 # ----------------------------------------------------------------------------
-# The SDC measures the mean clock arrival for the port budgets, so the
-# parasitics are read before it, and again after it as in the reports
-source flow/corners.tcl
-set_wire_rc -signal -layers {met2 met3}
-set_wire_rc -clock  -layers {met3 met4}
-read_spef -corner slow $::env(FLOW_SPEF_SLOW)
-read_spef -corner fast $::env(FLOW_SPEF_FAST)
-set ::clock_tree_built 1
-source flow/constraints.tcl
-set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(FLOW_SPEF_SLOW)
-read_spef -corner fast $::env(FLOW_SPEF_FAST)
-
-set_dont_use $::env(KIT_DONT_USE)
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-proc report_slack {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "eco: %-8s %-4s setup %7.3f ns TNS %8.3f ns  hold %7.3f ns TNS %8.3f ns" $label $corner \
-      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-  }
-  puts [format "eco: %-8s transition %d pins, capacitance %d pins" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-report_slack before
-
 # ----------------------------------------------------------------------------
-# State before the repair
+# State before the ECO
 # ----------------------------------------------------------------------------
 proc net_pins {net} {
   set pins {}
@@ -151,6 +125,24 @@ proc record_nets {block} {
 
 set cells_before [record_cells $block]
 set nets_before [record_nets $block]
+
+# The buffers and nets that flow/eco_paths.py made or changed count as new,
+# so that they are legalized and routed
+proc eco_marked {object} {
+  set mark [odb::dbBoolProperty_find $object eco_path]
+  expr {$mark ne "NULL" && [$mark getValue]}
+}
+
+foreach inst [$block getInsts] {
+  if {[eco_marked $inst]} {
+    dict unset cells_before [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[eco_marked $net]} {
+    dict unset nets_before [$net getName]
+  }
+}
 step "state recorded"
 
 # Nets over the antenna rule, by the checker's own report
@@ -177,36 +169,15 @@ proc antenna_nets {file} {
 # The routing stage can leave a net over the antenna rule, and such a net
 # is routed again with the touched nets, so that it gets its diodes
 set antenna_before [antenna_nets $reports/eco_antenna_before.rpt]
-puts "eco: [llength $antenna_before] nets over the antenna rule before repair"
+puts "eco: [llength $antenna_before] nets over the antenna rule before the ECO"
 
 # ----------------------------------------------------------------------------
-# Clock network held
+# Clock network and wires set aside
 # ----------------------------------------------------------------------------
-# Repair leaves every clock net and every clock buffer alone, so that no
-# trunk is routed again. Registers and clock gates stay free, since the
-# resizer stops (RSZ-3006) where it must buffer a net into a cell that it
-# may not touch, so a leaf net can be routed again after a register is
-# resized. The trunks keep their wires and their double-width rule.
+# No clock trunk is routed again, and the trunks keep their wires and their
+# double-width rule. Every wire is set aside, and only those of the nets to
+# route again are dropped.
 set clock_network [clock_nets $block {core_clk cfg_clk}]
-set clock_cells {}
-dict for {name kind} $clock_network {
-  set net [$block findNet $name]
-  $net setDoNotTouch 1
-  set driver [$net getFirstDriverInst]
-  if {$driver ne "NULL" && [clock_tree_cell $driver] && ![string match *dlclkp* [[$driver getMaster] getName]]} {
-    $driver setDoNotTouch 1
-    lappend clock_cells $driver
-  }
-}
-puts "eco: [dict size $clock_network] clock nets and [llength $clock_cells] cells held"
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# On a routed database the resizer takes a changed net's tree from the
-# global routes, which the loaded guides do not give (RSZ-0074). The wires
-# are therefore set aside while it runs, so that it times a changed net on
-# a placement estimate and every other net on the extraction.
 set set_aside {}
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -215,124 +186,7 @@ foreach net [$block getNets] {
     lappend set_aside [$net getName] $wire
   }
 }
-estimate_parasitics -placement
-read_spef -corner slow $::env(FLOW_SPEF_SLOW)
-read_spef -corner fast $::env(FLOW_SPEF_FAST)
-puts "eco: wires of [expr {[llength $set_aside] / 2}] nets set aside"
-
-proc sta_pin_name {iterm} {
-  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-}
-
-# Pins over a transition or capacitance limit, by the timer's own report
-proc electrical_pins {file} {
-  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
-  set stream [open $file]
-  set text [read $stream]
-  close $stream
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> pin]} {
-      dict set pins $pin 1
-    } elseif {[string match *VIOLATED* $line]} {
-      error "eco: cannot read the line '$line' of $file"
-    }
-  }
-  return $pins
-}
-
-proc electrical_nets {block file} {
-  set pins [electrical_pins $file]
-  set nets {}
-  foreach net [$block getNets] {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $pins [sta_pin_name $iterm]]} {
-        dict set nets [$net getName] 1
-        break
-      }
-    }
-  }
-  if {[dict size $pins] && ![dict size $nets]} {
-    error "eco: no net found for the pins in $file"
-  }
-  return $nets
-}
-
-# The resizer leaves SRAM read ports over their 27.6 fF limit, so each such
-# port gets a buffer at its pin, which then drives the long net
-set pins [electrical_pins $reports/eco_electrical_before.rpt]
-set macro_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || ![dict exists $pins [sta_pin_name $iterm]]} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set pin [sta::find_pin [sta_pin_name $iterm]]
-    if {$pin eq "NULL"} {
-      error "eco: no timer pin for [sta_pin_name $iterm]"
-    }
-    # Without its names insert_buffer crashes in dbBlock::makeNewInstName
-    insert_buffer -net [$pin net] -buffer_cell $::env(KIT_BUFFER) -buffer_name read_port -net_name read_port \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    incr macro_buffers
-  }
-}
-puts "eco: $macro_buffers SRAM read ports buffered"
-
-repair_design -max_utilization $::env(ECO_MAX_UTIL) \
-  -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-step "electrical repair"
-report_slack design
-
-# The resizer finds a miss on the extraction but buffers on a Steiner tree,
-# which is far shorter than the routes that detour around the macros, so it
-# leaves such nets as they are. The nets still over the limit are buffered
-# again at a short wire length, with every other net held.
-set long_nets [electrical_nets $block $reports/eco_electrical_first.rpt]
-set held_nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $long_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-repair_design -max_utilization $::env(ECO_MAX_UTIL) -max_wire_length $::env(ECO_WIRE_LENGTH) \
-  -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
-step "electrical repair of [dict size $long_nets] nets at $::env(ECO_WIRE_LENGTH) um"
-report_slack wires
-
-repair_timing -setup \
-  -setup_margin    $::env(ECO_SETUP_MARGIN) \
-  -max_utilization $::env(ECO_MAX_UTIL) \
-  -repair_tns      100 \
-  -max_passes      $::env(ECO_PASSES)
-step "setup repair"
-report_slack setup
-
-set cells_before_hold [record_cells $block]
-repair_timing -hold \
-  -setup_margin    $::env(ECO_SETUP_MARGIN) \
-  -hold_margin     $::env(ECO_HOLD_MARGIN) \
-  -max_utilization $::env(ECO_MAX_UTIL) \
-  -max_passes      $::env(ECO_PASSES)
-step "hold repair"
-report_slack hold
-report_check_types -max_slew -max_capacitance -violators -no_line_splits > $reports/eco_electrical_last.rpt
-
-dict for {name kind} $clock_network {
-  [$block findNet $name] setDoNotTouch 0
-}
-foreach inst $clock_cells {
-  $inst setDoNotTouch 0
-}
+puts "eco: [dict size $clock_network] clock nets, wires of [expr {[llength $set_aside] / 2}] nets set aside"
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -676,46 +530,82 @@ proc global_route_nets {block name nets} {
 # outside the guides (DRT-0218). They are therefore given wires back, lose
 # them again, and are routed globally while the nets already routed are
 # special, then get their own diodes, until no diode lands beside a held net.
-global_route_nets $block first $touched
-set held [hold_nets $block $touched]
-set cells [repair_routed $block $::env(ECO_ANTENNA_MARGIN)]
-for {set pass 1} {1} {incr pass} {
-  set beside [held_beside $block $cells $held $clock_network]
-  puts "eco: [dict size $beside] held nets beside new diodes"
-  if {![dict size $beside]} {
-    break
-  }
-  if {$pass > $::env(ECO_ANTENNA_PASSES)} {
-    error "eco: diodes still beside held nets after $::env(ECO_ANTENNA_PASSES) passes"
-  }
-  release_nets $held
-  dict for {name flag} $beside {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  dict for {name flag} $touched {
-    [$block findNet $name] setSpecial
-  }
-  global_route_nets $block beside$pass $beside
-  set held [hold_nets $block $beside]
+# A round that finds nothing to route leaves the wires as they are for the
+# checks.
+if {[dict size $touched]} {
+  global_route_nets $block first $touched
+  set held [hold_nets $block $touched]
   set cells [repair_routed $block $::env(ECO_ANTENNA_MARGIN)]
-  dict for {name flag} $touched {
-    [$block findNet $name] clearSpecial
+  for {set pass 1} {1} {incr pass} {
+    set beside [held_beside $block $cells $held $clock_network]
+    puts "eco: [dict size $beside] held nets beside new diodes"
+    if {![dict size $beside]} {
+      break
+    }
+    if {$pass > $::env(ECO_ANTENNA_PASSES)} {
+      error "eco: diodes still beside held nets after $::env(ECO_ANTENNA_PASSES) passes"
+    }
+    release_nets $held
+    dict for {name flag} $beside {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    dict for {name flag} $touched {
+      [$block findNet $name] setSpecial
+    }
+    global_route_nets $block beside$pass $beside
+    set held [hold_nets $block $beside]
+    set cells [repair_routed $block $::env(ECO_ANTENNA_MARGIN)]
+    dict for {name flag} $touched {
+      [$block findNet $name] clearSpecial
+    }
+    set touched [dict merge $touched $beside]
   }
-  set touched [dict merge $touched $beside]
-}
-puts "eco: [expr {[llength $held] / 3}] nets held, [dict size $touched] routed"
-step "global routing and antenna repair"
+  puts "eco: [expr {[llength $held] / 3}] nets held, [dict size $touched] routed"
+  step "global routing and antenna repair"
 
-# ----------------------------------------------------------------------------
-# Detailed routing of the touched nets
-# ----------------------------------------------------------------------------
-clear_pin_access $block
-set markers [file join $reports eco_drc.rpt]
-file delete $markers
-detailed_route -output_drc $markers -verbose 1
-set violations [drt::detailed_route_num_drvs]
-release_nets $held
-step "detailed routing, $violations violations"
+  # ----------------------------------------------------------------------------
+  # Detailed routing of the touched nets
+  # ----------------------------------------------------------------------------
+  clear_pin_access $block
+  set markers [file join $reports eco_drc.rpt]
+  file delete $markers
+  detailed_route -output_drc $markers -verbose 1
+
+  # A detailed route can come out longer than its global route and pass the
+  # antenna rule that its diodes were sized for. Such nets get diodes from
+  # their detailed routes and are routed again, with the held nets still
+  # special and every other cell locked.
+  proc diode_count {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $::env(ROUTE_DIODE)} {
+        incr count
+      }
+    }
+    return $count
+  }
+
+  for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
+    set diodes [diode_count $block]
+    set locked [lock_cells_except $block {}]
+    repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    unlock_cells $locked
+    set added [expr {[diode_count $block] - $diodes}]
+    puts "eco: antenna pass $pass after detailed routing, $added diodes"
+    if {!$added} {
+      break
+    }
+    detailed_route -output_drc $markers -verbose 1
+  }
+  set violations [drt::detailed_route_num_drvs]
+  release_nets $held
+  step "detailed routing, $violations violations"
+} else {
+  set markers [file join $reports eco_drc.rpt]
+  close [open $markers w]
+  set violations 0
+  puts "eco: no nets to route"
+}
 
 # ----------------------------------------------------------------------------
 # Checks of the routed result
@@ -901,15 +791,14 @@ set resized {}
 dict for {name kind} $changed {
   lappend [expr {$kind eq "new" ? "added" : "resized"}] $name
 }
-set hold_cells {}
-dict for {name kind} [changed_cells $block $cells_before_hold] {
-  if {$kind eq "new" && ![string match *__diode_* [[[$block findInst $name] getMaster] getName]]} {
-    lappend hold_cells $name
+set buffers {}
+foreach name $added {
+  if {![string match *__diode_* [[[$block findInst $name] getMaster] getName]]} {
+    lappend buffers $name
   }
 }
-puts [format "eco: %d cells added (%.1f um2), %d resized (%.1f um2 now), %d of them hold buffers (%.1f um2)" \
-  [llength $added] [cell_area $block $added] [llength $resized] [cell_area $block $resized] \
-  [llength $hold_cells] [cell_area $block $hold_cells]]
+puts [format "eco: %d cells added (%.1f um2), %d of them buffers (%.1f um2), %d resized" \
+  [llength $added] [cell_area $block $added] [llength $buffers] [cell_area $block $buffers] [llength $resized]]
 puts "eco: [dict size $touched] nets routed again"
 
 global_connect

@@ -217,7 +217,7 @@ $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-route: $(FLOW_BUILD)/6_3_filled.odb
+route: $(FLOW_BUILD)/6_5_filled.odb
 
 $(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
 	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
@@ -233,10 +233,11 @@ $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 # Extraction, extracted timing and the ECO round
 # ----------------------------------------------------------------------------
 # Each corner is extracted in a session of its own and timed in another,
-# with only that corner's views, as sign-off does. The ECO round (make eco)
-# repairs 6_2_routed on its slow and fast extraction. Its detailed route of
-# the touched nets has not yet converged (runs/route08), so fill still reads
-# the routed database.
+# with only that corner's views, as sign-off does. The ECO round buffers each
+# net that the extracted reports of 6_2_routed show over a transition or
+# capacitance limit along its own route (flow/eco_paths.py), then legalizes
+# the new buffers and routes only the touched nets (flow/eco.tcl). Fill reads
+# its result.
 flow_corners := slow typical fast
 
 define flow_extracted
@@ -247,32 +248,46 @@ $(FLOW_BUILD)/extract/$(1)_%.spef: $(flow_keys)/$(1)_extract.key
 
 $(flow_keys)/$(1)_report.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corners),$(FLOW_BUILD)/extract/$(1)_$(corner).spef) \
   flow/report_extracted.tcl $(flow_timing_inputs) FORCE
-	$$(call flow_key,ECO_LIB_%)
+	$$(call flow_key,ECO_LIB_% ECO_PATH_SLEW)
 $(flow_reports)/$(1)_func_%.rpt: $(flow_keys)/$(1)_report.key
 	$$(call flow_step,FLOW_CORNER=$$* FLOW_MODE=func FLOW_STAGE=$(1) FLOW_SPEF=$(FLOW_BUILD)/extract/$(1)_$$*.spef \
 	  $(OPENROAD) flow/report_extracted.tcl,$(FLOW_BUILD)/$(1).odb,$(1)_report_$$*)
 endef
 $(eval $(call flow_extracted,6_2_routed))
 $(eval $(call flow_extracted,6_3_eco))
+$(eval $(call flow_extracted,6_4_eco))
 
-eco: $(FLOW_BUILD)/6_3_eco.odb
+eco: $(FLOW_BUILD)/6_4_eco.odb
 
 route-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_2_routed_func_$(corner).rpt)
-eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_3_eco_func_$(corner).rpt)
+eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_4_eco_func_$(corner).rpt)
 
-flow_eco_spefs := $(FLOW_BUILD)/extract/6_2_routed_slow.spef $(FLOW_BUILD)/extract/6_2_routed_fast.spef
+# One ECO round: the paths of the nets over a limit in the reports of the
+# stage before it, then the routing of the touched nets. A second round
+# takes the nets that the first one pushed over.
+flow_path_reports = $(foreach corner,$(flow_corners),$(foreach check,max_slew max_capacitance,\
+  $(flow_reports)/$(1)_func_$(corner)_$(check).rpt)) $(flow_reports)/$(1)_func_slow_near_slew.rpt
 
-$(flow_keys)/6_3_eco.key: $(FLOW_BUILD)/6_2_routed.odb $(flow_eco_spefs) flow/eco.tcl flow/clock_nets.tcl \
-  $(flow_timing_inputs) FORCE
-	$(call flow_key,ECO_% ROUTE_% GRT_% DPL_%)
-$(FLOW_BUILD)/6_3_eco.odb: $(flow_keys)/6_3_eco.key
-	$(call flow_step,FLOW_SPEF_SLOW=$(word 1,$(flow_eco_spefs)) FLOW_SPEF_FAST=$(word 2,$(flow_eco_spefs)) \
-	  $(OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/6_2_routed.odb)
+define flow_eco_round
+$(flow_keys)/$(2)_paths.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corners),$(flow_reports)/$(1)_func_$(corner).rpt) \
+  flow/eco_paths.py FORCE
+	$$(call flow_key,ECO_PATH_% FP_HALO ROUTE_DIODE)
+$(FLOW_BUILD)/$(2)_paths.odb: $(flow_keys)/$(2)_paths.key
+	$$(call flow_step,$(OPENROAD_PYTHON) flow/eco_paths.py $(FLOW_BUILD)/$(1).odb $$(flow_tmp) $(call flow_path_reports,$(1)),\
+	  $(FLOW_BUILD)/$(1).odb)
 
-$(flow_keys)/6_3_filled.key: $(FLOW_BUILD)/6_2_routed.odb flow/fill.tcl FORCE
+$(flow_keys)/$(2)_eco.key: $(FLOW_BUILD)/$(2)_paths.odb flow/eco.tcl flow/clock_nets.tcl FORCE
+	$$(call flow_key,ECO_% ROUTE_% GRT_% DPL_%)
+$(FLOW_BUILD)/$(2)_eco.odb: $(flow_keys)/$(2)_eco.key
+	$$(call flow_step,$(OPENROAD) flow/eco.tcl,$(FLOW_BUILD)/$(2)_paths.odb)
+endef
+$(eval $(call flow_eco_round,6_2_routed,6_3))
+$(eval $(call flow_eco_round,6_3_eco,6_4))
+
+$(flow_keys)/6_5_filled.key: $(FLOW_BUILD)/6_4_eco.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
-$(FLOW_BUILD)/6_3_filled.odb: $(flow_keys)/6_3_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_2_routed.odb)
+$(FLOW_BUILD)/6_5_filled.odb: $(flow_keys)/6_5_filled.key
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_4_eco.odb)
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -281,10 +296,10 @@ flow_final := $(FLOW_BUILD)/final/$(FLOW_DESIGN)
 
 final: $(flow_final).odb $(flow_final).gds
 
-$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_3_filled.odb flow/finish.tcl FORCE
+$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_5_filled.odb flow/finish.tcl FORCE
 	$(call flow_key,NONE)
 $(flow_final).odb: $(flow_keys)/7_1_final.key
-	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_3_filled.odb,7_1_final)
+	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_5_filled.odb,7_1_final)
 
 $(flow_keys)/7_2_gds.key: $(flow_final).odb flow/stream_gds.py $(KIT_LAYER_TECH) $(KIT_CELL_GDS) $(KIT_SRAM_GDS) FORCE
 	$(call flow_key,NONE)

@@ -79,6 +79,11 @@ foreach {kind count} [list max_slew $slew_pins max_capacitance $cap_pins] {
   }
 }
 
+# The ECO rounds also buffer the nets within a margin of the transition
+# limit, since a round that routes nets again can push its neighbours over
+set_max_transition $::env(ECO_PATH_SLEW) [current_design]
+report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 4 > ${prefix}_near_slew.rpt
+
 # Nets that the SPEF leaves bare would be timed as ideal wires. Unloaded
 # outputs (SRAM read ports, spare tie outputs) count as unannotated too.
 utl::teeStringBegin

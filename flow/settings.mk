@@ -209,23 +209,22 @@ ECO_RC_FAST          := $(ECO_RC_DIR)/rules.openrcx.sky130A.min.calibre
 ECO_VIA_OHMS         := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 ECO_LIB_TYPICAL      := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-# The ECO round repairs on the slow and fast extraction. Its margins cover
-# the nets that it changes, which it times on their global routes until they
-# are extracted again; the flow's reports on the routed layout agree with
-# the sign-off's.
-ECO_SETUP_MARGIN     := 0.05
-ECO_HOLD_MARGIN      := 0.05
-ECO_SLEW_MARGIN      := 10
-ECO_CAP_MARGIN       := 10
-# Nets that the extraction still shows over a limit after the first pass
-# are buffered again at this wire length (um)
-ECO_WIRE_LENGTH      := 200
-ECO_MAX_UTIL         := 60
-ECO_PASSES           := 1000
+# Nets over a transition or capacitance limit in the extracted reports, or
+# over 0.65 ns at ss, are buffered along their own routes: a buf_8 wherever
+# the wire below a point would pass 600 um or 12 pins, and one at the driver
+# unless that is a buffer of strength 8 or more, so that an SRAM read port
+# drives a buffer at its pin alone.
+ECO_PATH_SLEW        := 0.65
+ECO_PATH_BUFFER      := sky130_fd_sc_hd__buf_8
+ECO_PATH_LENGTH      := 600
+ECO_PATH_LOADS       := 12
+ECO_PATH_STRONG      := sky130_fd_sc_hd__(clk)?buf_(8|12|16)$$
+
 # Routed nets get diodes from their global routes, with the margin (%) of
-# the global routing stage, in passes of the repair
+# the global routing stage, and then from their detailed routes, in passes
+# of the repair (a trial needed five after detailed routing)
 ECO_ANTENNA_MARGIN   := 50
-ECO_ANTENNA_PASSES   := 5
+ECO_ANTENNA_PASSES   := 8
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -1,0 +1,320 @@
+# ============================================================================
+# eco_paths.py  Buffers along the routes of nets over their limits
+# ============================================================================
+
+import heapq
+import os
+import re
+import sys
+
+import odb
+
+source, target = sys.argv[1:3]
+reports = sys.argv[3:]
+setting = os.environ
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+buffer_master = db.findMaster(setting["ECO_PATH_BUFFER"])
+span = int(float(setting["ECO_PATH_LENGTH"]) * dbu)
+max_loads = int(setting["ECO_PATH_LOADS"])
+piece = 20 * dbu
+margin = dbu // 5
+halo = int(float(setting["FP_HALO"]) * dbu)
+strong_buffer = re.compile(setting["ECO_PATH_STRONG"])
+
+# ----------------------------------------------------------------------------
+# Nets over a limit
+# ----------------------------------------------------------------------------
+# The extracted reports of the routed database name the pins over their
+# transition or capacitance limit at each corner
+instances = {}
+for inst in block.getInsts():
+    instances[inst.getName().replace("\\", "")] = inst
+
+clock_nets = set()
+for net in block.getNets():
+    if net.getSigType() == "CLOCK":
+        clock_nets.add(net.getName())
+
+selected = {}
+pin_line = re.compile(r"^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$")
+for report in reports:
+    with open(report) as stream:
+        for line in stream:
+            line = line.strip()
+            if "VIOLATED" not in line:
+                continue
+            match = pin_line.match(line)
+            if not match:
+                sys.exit(f"eco_paths: cannot read the line '{line}' of {report}")
+            inst_name, _, pin_name = match.group(1).rpartition("/")
+            if inst_name not in instances:
+                sys.exit(f"eco_paths: no instance for {match.group(1)} in {report}")
+            iterm = instances[inst_name].findITerm(pin_name)
+            if iterm is None or iterm.getNet() is None:
+                sys.exit(f"eco_paths: no net at {match.group(1)} in {report}")
+            net = iterm.getNet()
+            selected[net.getName()] = net
+
+print(f"eco_paths: {len(selected)} nets over a limit in {len(reports)} reports")
+
+# ----------------------------------------------------------------------------
+# Placement geometry
+# ----------------------------------------------------------------------------
+macro_boxes = []
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        box = inst.getBBox()
+        macro_boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+
+rows = []
+for row in block.getRows():
+    box = row.getBBox()
+    rows.append((box.yMin(), box.xMin(), box.xMax(), row.getOrient()))
+rows.sort()
+
+
+def in_macro(x, y):
+    for xl, yl, xh, yh in macro_boxes:
+        if xl <= x <= xh and yl <= y <= yh:
+            return (xl, yl, xh, yh)
+    return None
+
+
+# A point on a macro is moved to the nearest outside edge of its halo
+def placeable(x, y):
+    box = in_macro(x, y)
+    if box is None:
+        return x, y
+    xl, yl, xh, yh = box
+    moves = [(x - xl, xl - dbu, y), (xh - x, xh + dbu, y), (y - yl, x, yl - dbu), (yh - y, x, yh + dbu)]
+    distance, x, y = min(moves)
+    return x, y
+
+
+def row_at(y):
+    best = min(rows, key=lambda row: abs(row[0] - y))
+    return best[0], best[3]
+
+
+# ----------------------------------------------------------------------------
+# Route graph of a net
+# ----------------------------------------------------------------------------
+# Nodes are the points of the routed wire, without layers; each segment is
+# cut into pieces of at most 20 um so that a buffer can stand anywhere
+def route_graph(wire):
+    edges = {}
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    segments = []
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE):
+            last = None
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint()[:2])
+            if last is not None and point != last:
+                segments.append((last, point))
+            last = point
+    points = set()
+    for a, b in segments:
+        points.add(a)
+        points.add(b)
+
+    # a junction can land inside an earlier segment
+    def add(a, b):
+        length = abs(a[0] - b[0]) + abs(a[1] - b[1])
+        edges.setdefault(a, {})[b] = length
+        edges.setdefault(b, {})[a] = length
+
+    for a, b in segments:
+        inner = [p for p in points if p != a and p != b and min(a[0], b[0]) <= p[0] <= max(a[0], b[0])
+                 and min(a[1], b[1]) <= p[1] <= max(a[1], b[1]) and (p[0] == a[0] == b[0] or p[1] == a[1] == b[1])]
+        stops = sorted([a, b] + inner, key=lambda p: abs(p[0] - a[0]) + abs(p[1] - a[1]))
+        for start, end in zip(stops, stops[1:]):
+            length = abs(start[0] - end[0]) + abs(start[1] - end[1])
+            cuts = max(1, -(-length // piece))
+            previous = start
+            for index in range(1, cuts + 1):
+                point = (start[0] + (end[0] - start[0]) * index // cuts, start[1] + (end[1] - start[1]) * index // cuts)
+                add(previous, point)
+                previous = point
+    # the router may enter a pin at one point and leave it at another, so
+    # the points on one pin shape are joined
+    for iterm in wire.getNet().getITerms():
+        rect = iterm.getBBox()
+        inside = [p for p in points if rect.xMin() - margin <= p[0] <= rect.xMax() + margin
+                  and rect.yMin() - margin <= p[1] <= rect.yMax() + margin]
+        for p in inside[1:]:
+            add(inside[0], p)
+    return edges
+
+
+def pin_node(iterm, nodes):
+    rect = iterm.getBBox()
+
+    def gap(node):
+        dx = max(rect.xMin() - node[0], 0, node[0] - rect.xMax())
+        dy = max(rect.yMin() - node[1], 0, node[1] - rect.yMax())
+        return dx + dy
+
+    return min(nodes, key=gap)
+
+
+# ----------------------------------------------------------------------------
+# Buffering
+# ----------------------------------------------------------------------------
+# The marks of an earlier round are cleared, and names go on from its own
+for item in list(block.getInsts()) + list(block.getNets()):
+    found = odb.dbBoolProperty_find(item, "eco_path")
+    if found is not None:
+        found.setValue(False)
+
+count = 0
+for inst in block.getInsts():
+    match = re.fullmatch(r"eco_path_buffer_(\d+)", inst.getName())
+    if match:
+        count = max(count, int(match.group(1)) + 1)
+first = count
+removed_diodes = 0
+touched = 0
+
+
+def mark(item):
+    found = odb.dbBoolProperty_find(item, "eco_path")
+    if found is None:
+        odb.dbBoolProperty_create(item, "eco_path", True)
+    else:
+        found.setValue(True)
+
+
+def new_buffer(x, y, input_net):
+    global count
+    x, y = placeable(x, y)
+    row_y, orient = row_at(y)
+    buffer = odb.dbInst_create(block, buffer_master, f"eco_path_buffer_{count}")
+    output = odb.dbNet_create(block, f"eco_path_net_{count}")
+    count += 1
+    buffer.findITerm("A").connect(input_net)
+    buffer.findITerm("X").connect(output)
+    buffer.setOrient(orient)
+    buffer.setLocation(x - buffer_master.getWidth() // 2, row_y)
+    buffer.setPlacementStatus("PLACED")
+    mark(buffer)
+    mark(output)
+    return buffer, output
+
+
+for name, net in sorted(selected.items()):
+    if name in clock_nets or net.isSpecial():
+        print(f"eco_paths: {name} is a clock or special net and stays as it is")
+        continue
+    wire = net.getWire()
+    if wire is None:
+        sys.exit(f"eco_paths: {name} has no wire")
+
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    loads = [iterm for iterm in net.getITerms()
+             if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != setting["ROUTE_DIODE"]]
+    if len(drivers) != 1 or net.getBTerms():
+        sys.exit(f"eco_paths: {name} has {len(drivers)} drivers and {len(net.getBTerms())} ports")
+    edges = route_graph(wire)
+    nodes = list(edges)
+
+    # The diodes were sized for the old route and only load the new ones
+    for iterm in list(net.getITerms()):
+        inst = iterm.getInst()
+        if inst.getMaster().getName() == setting["ROUTE_DIODE"]:
+            odb.dbInst_destroy(inst)
+            removed_diodes += 1
+    root = pin_node(drivers[0], nodes)
+    at_node = {}
+    for iterm in loads:
+        at_node.setdefault(pin_node(iterm, nodes), []).append(iterm)
+
+    # tree of shortest wire paths from the driver
+    parent = {root: None}
+    distance = {root: 0}
+    queue = [(0, root)]
+    order = []
+    while queue:
+        length, node = heapq.heappop(queue)
+        if length > distance[node]:
+            continue
+        order.append(node)
+        for other, step in edges[node].items():
+            if other not in distance or length + step < distance[other]:
+                distance[other] = length + step
+                parent[other] = node
+                heapq.heappush(queue, (length + step, other))
+
+    # From the leaves up, a buffer stands where the unbuffered wire below a
+    # node would pass the span or its pins the load count
+    wire_below = {node: 0 for node in order}
+    pins_below = {node: list(at_node.get(node, [])) for node in order}
+    buffers = []
+    for node in reversed(order):
+        above = parent[node]
+        if above is None:
+            continue
+        step = edges[node][above]
+        if pins_below[node] and (wire_below[node] + step > span or len(pins_below[node]) > max_loads) \
+                and in_macro(*node) is None:
+            buffers.append((node, pins_below[node]))
+            pins_below[above].append(("buffer", len(buffers) - 1))
+            wire_below[above] += step
+        else:
+            pins_below[above].extend(pins_below[node])
+            wire_below[above] += step + wire_below[node]
+
+    # A driver other than a strong buffer, an SRAM read port above all,
+    # drives a buffer at its pin alone
+    if not strong_buffer.match(drivers[0].getInst().getMaster().getName()):
+        buffers.append((root, pins_below[root]))
+        pins_below[root] = [("buffer", len(buffers) - 1)]
+
+    # buffers are made from the driver down, each on the net above it
+    made = {}
+    input_net = {}
+    for index in range(len(buffers) - 1, -1, -1):
+        input_net.setdefault(index, net)
+        node, members = buffers[index]
+        buffer, output = new_buffer(node[0], node[1], input_net[index])
+        made[index] = buffer
+        for member in members:
+            if isinstance(member, tuple):
+                input_net[member[1]] = output
+            else:
+                member.disconnect()
+                member.connect(output)
+    mark(net)
+    touched += 1
+    print(f"eco_paths: {name} route {sum(edges[n][parent[n]] for n in order if parent[n]) / dbu:.0f} um, "
+          f"{len(loads)} loads, {len(buffers)} buffers")
+
+# The antenna repair names its diodes from the first free ANTENNA_n up
+# and does not skip names in use after a gap, so the diodes with the
+# highest numbers take the names of the removed ones
+numbers = {}
+for inst in block.getInsts():
+    match = re.fullmatch(r"ANTENNA_(\d+)", inst.getName())
+    if match:
+        numbers[int(match.group(1))] = inst
+gaps = [number for number in range(1, len(numbers) + 1) if number not in numbers]
+highest = sorted((number for number in numbers if number > len(numbers)), reverse=True)
+for gap, number in zip(gaps, highest):
+    inst = numbers[number]
+    if not inst.rename(f"ANTENNA_{gap}"):
+        sys.exit(f"eco_paths: cannot rename {inst.getName()}")
+renamed = len(gaps)
+
+print(f"eco_paths: {touched} nets, {count - first} buffers, {removed_diodes} diodes removed, {renamed} renamed")
+odb.write_db(db, target)
