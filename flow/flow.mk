@@ -217,7 +217,7 @@ $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-route: $(FLOW_BUILD)/6_5_filled.odb
+route: $(FLOW_BUILD)/6_6_filled.odb
 
 $(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
 	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
@@ -256,15 +256,17 @@ endef
 $(eval $(call flow_extracted,6_2_routed))
 $(eval $(call flow_extracted,6_3_eco))
 $(eval $(call flow_extracted,6_4_eco))
+$(eval $(call flow_extracted,6_5_eco))
 
-eco: $(FLOW_BUILD)/6_4_eco.odb
+eco: $(FLOW_BUILD)/6_5_eco.odb
 
 route-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_2_routed_func_$(corner).rpt)
-eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_4_eco_func_$(corner).rpt)
+eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_5_eco_func_$(corner).rpt)
 
 # One ECO round: the paths of the nets over a limit in the reports of the
-# stage before it, then the routing of the touched nets. A second round
-# takes the nets that the first one pushed over.
+# stage before it, then the routing of the touched nets. A round routes
+# the nets beside its new cells again, and some of them come out longer, so
+# each later round takes the nets that the one before pushed over.
 flow_path_reports = $(foreach corner,$(flow_corners),$(foreach check,max_slew max_capacitance,\
   $(flow_reports)/$(1)_func_$(corner)_$(check).rpt)) $(flow_reports)/$(1)_func_slow_near_slew.rpt
 
@@ -283,11 +285,12 @@ $(FLOW_BUILD)/$(2)_eco.odb: $(flow_keys)/$(2)_eco.key
 endef
 $(eval $(call flow_eco_round,6_2_routed,6_3))
 $(eval $(call flow_eco_round,6_3_eco,6_4))
+$(eval $(call flow_eco_round,6_4_eco,6_5))
 
-$(flow_keys)/6_5_filled.key: $(FLOW_BUILD)/6_4_eco.odb flow/fill.tcl FORCE
+$(flow_keys)/6_6_filled.key: $(FLOW_BUILD)/6_5_eco.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
-$(FLOW_BUILD)/6_5_filled.odb: $(flow_keys)/6_5_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_4_eco.odb)
+$(FLOW_BUILD)/6_6_filled.odb: $(flow_keys)/6_6_filled.key
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_5_eco.odb)
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -296,10 +299,10 @@ flow_final := $(FLOW_BUILD)/final/$(FLOW_DESIGN)
 
 final: $(flow_final).odb $(flow_final).gds
 
-$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_5_filled.odb flow/finish.tcl FORCE
+$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_6_filled.odb flow/finish.tcl FORCE
 	$(call flow_key,NONE)
 $(flow_final).odb: $(flow_keys)/7_1_final.key
-	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_5_filled.odb,7_1_final)
+	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_6_filled.odb,7_1_final)
 
 $(flow_keys)/7_2_gds.key: $(flow_final).odb flow/stream_gds.py $(KIT_LAYER_TECH) $(KIT_CELL_GDS) $(KIT_SRAM_GDS) FORCE
 	$(call flow_key,NONE)
