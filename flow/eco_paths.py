@@ -17,7 +17,6 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
-core = block.getCoreArea()
 buffer_master = db.findMaster(setting["ECO_PATH_BUFFER"])
 span = int(float(setting["ECO_PATH_LENGTH"]) * dbu)
 max_loads = int(setting["ECO_PATH_LOADS"])
@@ -282,13 +281,11 @@ for name, net in sorted(selected.items()):
         pins_below[root] = [("buffer", len(buffers) - 1)]
 
     # buffers are made from the driver down, each on the net above it
-    made = {}
     input_net = {}
     for index in range(len(buffers) - 1, -1, -1):
         input_net.setdefault(index, net)
         node, members = buffers[index]
-        buffer, output = new_buffer(node[0], node[1], input_net[index])
-        made[index] = buffer
+        output = new_buffer(node[0], node[1], input_net[index])[1]
         for member in members:
             if isinstance(member, tuple):
                 input_net[member[1]] = output
