@@ -224,7 +224,8 @@ for name, net in sorted(selected.items()):
     loads = [iterm for iterm in net.getITerms()
              if iterm.isInputSignal() and iterm.getInst().getMaster().getName() != setting["ROUTE_DIODE"]]
     if len(drivers) != 1 or net.getBTerms():
-        sys.exit(f"eco_paths: {name} has {len(drivers)} drivers and {len(net.getBTerms())} ports")
+        print(f"eco_paths: {name} has {len(drivers)} drivers and {len(net.getBTerms())} ports and stays as it is")
+        continue
     edges = route_graph(wire)
     nodes = list(edges)
 
@@ -256,7 +257,7 @@ for name, net in sorted(selected.items()):
                 heapq.heappush(queue, (length + step, other))
 
     # From the leaves up, a buffer stands where the unbuffered wire below a
-    # node would pass the span or its pins the load count
+    # node, or the region that it joins, would pass the span or the load count
     wire_below = {node: 0 for node in order}
     pins_below = {node: list(at_node.get(node, [])) for node in order}
     buffers = []
@@ -265,8 +266,10 @@ for name, net in sorted(selected.items()):
         if above is None:
             continue
         step = edges[node][above]
-        if pins_below[node] and (wire_below[node] + step > span or len(pins_below[node]) > max_loads) \
-                and in_macro(*node) is None:
+        joined_wire = wire_below[above] + step + wire_below[node]
+        joined_pins = len(pins_below[above]) + len(pins_below[node])
+        if pins_below[node] and in_macro(*node) is None \
+                and (joined_wire > span or joined_pins > max_loads):
             buffers.append((node, pins_below[node]))
             pins_below[above].append(("buffer", len(buffers) - 1))
             wire_below[above] += step

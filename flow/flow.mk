@@ -230,14 +230,14 @@ $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 	$(call flow_step,$(OPENROAD) flow/detail_route.tcl,$(FLOW_BUILD)/6_1_global.odb)
 
 # ----------------------------------------------------------------------------
-# Extraction, extracted timing and the ECO round
+# Extraction, extracted timing and the ECO rounds
 # ----------------------------------------------------------------------------
-# Each corner is extracted in a session of its own and timed in another,
-# with only that corner's views, as sign-off does. The ECO round buffers each
-# net that the extracted reports of 6_2_routed show over a transition or
-# capacitance limit along its own route (flow/eco_paths.py), then legalizes
-# the new buffers and routes only the touched nets (flow/eco.tcl). Fill reads
-# its result.
+# Each corner is extracted in a run of its own and timed in another, with
+# only that corner's views, as sign-off does. Each ECO round buffers the nets
+# that the extracted reports of the stage before show over a transition or
+# capacitance limit along their own routes (flow/eco_paths.py), then
+# legalizes the new buffers and routes only the touched nets (flow/eco.tcl).
+# Fill reads the result of the third round.
 flow_corners := slow typical fast
 
 define flow_extracted
@@ -275,8 +275,8 @@ $(flow_keys)/$(2)_paths.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corn
   flow/eco_paths.py FORCE
 	$$(call flow_key,ECO_PATH_% FP_HALO ROUTE_DIODE)
 $(FLOW_BUILD)/$(2)_paths.odb: $(flow_keys)/$(2)_paths.key
-	$$(call flow_step,$(OPENROAD_PYTHON) flow/eco_paths.py $(FLOW_BUILD)/$(1).odb $$(flow_tmp) $(call flow_path_reports,$(1)),\
-	  $(FLOW_BUILD)/$(1).odb)
+	$$(call flow_step,$(OPENROAD_PYTHON) flow/eco_paths.py $(FLOW_BUILD)/$(1).odb $$(flow_tmp) \
+	  $(call flow_path_reports,$(1)),$(FLOW_BUILD)/$(1).odb)
 
 $(flow_keys)/$(2)_eco.key: $(FLOW_BUILD)/$(2)_paths.odb flow/eco.tcl flow/clock_nets.tcl FORCE
 	$$(call flow_key,ECO_% ROUTE_% GRT_% DPL_%)
