@@ -229,7 +229,7 @@ detailed_placement
 unlock_cells $locked
 
 # The routing stage's diodes and some tap cells already sit closer to their
-# neighbours than the global padding (211 cells), so legality is checked
+# neighbours than the global padding, so legality is checked
 # with the tie cells' padding alone
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
@@ -334,11 +334,10 @@ foreach name $antenna_before {
   }
 }
 
-# A new or resized cell can sit under the wires of nets that passed over
-# its site. With those wires held the router left 100 shorts on met1 at such
-# pins, and with them kept for the router to mend it stopped on a broken
-# net (DRT-0206). Nets other than trunks with a shape on li1 to met2 within
-# 0.5 um of a placed cell are therefore routed again as well.
+# A new or resized cell can sit under wires that cross its site. Held, such
+# wires leave met1 shorts at its pins, and kept for the router to mend, they
+# stop it on a broken net (DRT-0206). Nets other than trunks with a shape on
+# li1 to met2 within 0.5 um of a placed cell are therefore routed again.
 set bins [placed_boxes $block $cells_before]
 set beside 0
 set trunks 0
@@ -382,7 +381,7 @@ puts "eco: [dict size $touched] nets to route again, $leaves of them clock leaf 
 # ----------------------------------------------------------------------------
 # A detailed route of the loaded database reads every wire at its layer's
 # default width, so the double-width trunks break their own rule and are
-# rerouted, and 110 of them were left open in a trial. Each net that is not
+# rerouted, some of them left open. Each net that is not
 # to be routed is therefore held as a special net, its shapes copied into
 # special wires and its own wire and guides set aside, and is given them
 # back afterwards.
@@ -524,12 +523,10 @@ proc global_route_nets {block name nets} {
   }
 }
 
-# The touched nets are routed globally and get their diodes. A new diode
-# can block the pins of a held net beside it, and such nets kept their
-# guides and lost their wires in a trial, where the router then found pins
-# outside the guides (DRT-0218). They are therefore given wires back, lose
-# them again, and are routed globally while the nets already routed are
-# special, then get their own diodes, until no diode lands beside a held net.
+# The touched nets are routed globally and get diodes from those routes. A
+# new diode can block the pins of a held net beside it (DRT-0218). Such nets
+# are released and routed globally too, with the routed nets made special,
+# until no new diode lands beside a held net.
 # A round that finds nothing to route leaves the wires as they are for the
 # checks.
 if {[dict size $touched]} {

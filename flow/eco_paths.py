@@ -91,7 +91,7 @@ def placeable(x, y):
         return x, y
     xl, yl, xh, yh = box
     moves = [(x - xl, xl - dbu, y), (xh - x, xh + dbu, y), (y - yl, x, yl - dbu), (yh - y, x, yh + dbu)]
-    distance, x, y = min(moves)
+    _, x, y = min(moves)
     return x, y
 
 
@@ -240,7 +240,7 @@ for name, net in sorted(selected.items()):
     for iterm in loads:
         at_node.setdefault(pin_node(iterm, nodes), []).append(iterm)
 
-    # tree of shortest wire paths from the driver
+    # Tree of shortest wire paths from the driver
     parent = {root: None}
     distance = {root: 0}
     queue = [(0, root)]
@@ -283,7 +283,7 @@ for name, net in sorted(selected.items()):
         buffers.append((root, pins_below[root]))
         pins_below[root] = [("buffer", len(buffers) - 1)]
 
-    # buffers are made from the driver down, each on the net above it
+    # Buffers made from the driver down, each on the net above it
     input_net = {}
     for index in range(len(buffers) - 1, -1, -1):
         input_net.setdefault(index, net)

@@ -200,7 +200,7 @@ CTS_HOLD_MARGIN      := 0.05
 # Extraction and ECO
 # ----------------------------------------------------------------------------
 # The routed database is extracted with the kit's calibre rules, one corner
-# a session: maximum RC at ss, nominal at tt, minimum at ff. The technology
+# a run: maximum RC at ss, nominal at tt, minimum at ff. The technology
 # LEF has no cut resistance, so the cuts take the kit's values in ohms.
 ECO_RC_DIR           := $(PDK_ROOT)/sky130A/libs.tech/openlane
 ECO_RC_SLOW          := $(ECO_RC_DIR)/rules.openrcx.sky130A.max.calibre
@@ -221,8 +221,8 @@ ECO_PATH_LOADS       := 12
 ECO_PATH_STRONG      := sky130_fd_sc_hd__(clk)?buf_(8|12|16)$$
 
 # Routed nets get diodes from their global routes, with the margin (%) of
-# the global routing stage, and then from their detailed routes, in passes
-# of the repair (a trial needed five after detailed routing)
+# the global routing stage, and then from their detailed routes, in up to
+# eight passes of the repair
 ECO_ANTENNA_MARGIN   := 50
 ECO_ANTENNA_PASSES   := 8
 
