@@ -176,10 +176,11 @@ constraints, flow, run records and documents gave rows L1 to L6 below.
        capacitance misses of the sign-off.
      - critical
      - After detailed routing the flow times on parasitics extracted with
-       the sign-off's rules, one corner a session, and an ECO stage repairs
-       on them and routes again only the nets that it touched.
-     - correlation table of runs/route07; ECO stage (runs/route08); slack and
-       electrical checks of the full sign-off
+       the sign-off's rules, one corner a session, and three ECO rounds
+       buffer every net over its limit along its routed path and route
+       again only the nets that they touched.
+     - correlation table of runs/route07; ECO rounds (runs/route12); slack
+       and electrical checks of the full sign-off
    * - L2
      - The 0.40 ns clock transition limit is neither met nor measured: the
        sign-off holds clock nets to the 0.75 ns data limit, and a leaf

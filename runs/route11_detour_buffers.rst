@@ -45,16 +45,21 @@ Hold WNS at ss / tt / ff             +0.251 / +0.089 +0.263 / +0.137 / +0.043 ns
                                      / +0.028 ns
 Transition over 0.75 ns, ss/tt/ff    261 / 42 / 33   633 / 13 / 7 pins
 Capacitance over, ss                 7 pins          6 pins
-Drivers without parasitics           0               406
+Drivers without parasitics           406             406
 ===================================  ==============  ==========================
 
-The extraction left 406 drivers unannotated in every corner, so the slow
-corner's figures of the trial are not comparable with those of
-runs/signoff08 and the cause (most likely the names of the new
-instances and nets, see runs/signoff06) was not traced. The global-route
+The extraction left 406 drivers unannotated in every corner, which was
+taken at the time to make the slow corner's figures not comparable with
+those of runs/signoff08 (see the note at the end). The global-route
 estimate of the stage read setup -1.83 ns after the repair's re-route;
 the same database routed again in a fresh session read -0.08 ns. Routing
 was clean (0 violations, 1 antenna net after the repair rounds).
 
 The stage is not in the flow. The electrical row of signoff/pending stands
 with the runs/signoff08 figures.
+
+Later reading (runs/route12): the flow's report of runs/signoff08 itself
+gives the same 406 unannotated drivers, which are outputs without loads
+(SRAM read ports, spare tie outputs) that report_parasitic_annotation
+counts. The trial's figures are therefore comparable with those of
+runs/signoff08, and the trial was worse on setup and on transition at ss.

@@ -37,3 +37,9 @@ route10,wire model fitted to the signoff08 extraction and tried at global routin
 route10,second trial: repair after the antenna repair in its own session on the platform wire model (flow extracted reports; transition 482 pins at ss),0.107,0.000,0.024,0,0,
 release01,release 1.0: make signoff and signoff run --release from a clean checkout at 3741602 (layout of signoff08 rebuilt byte for byte; electrical open),0.102,0.000,0.028,0,0,481901
 route11,buffers at the corners of paths round the macros (trial from the signoff08 fanout trees; 406 drivers unannotated in the extraction; not in the flow),-1.395,-28.227,0.043,0,0,
+route12,ECO buffers every 300 um along the routes of the nets over a limit; one round on the signoff08 layout (flow extracted reports; transition 59 pins at ss),-0.488,-0.618,0.028,0,0,
+route12,ECO buffers every 600 um on the nets over a limit; two rounds on the signoff08 layout (transition 31 then 29 pins at ss; capacitance 0),0.099,0.000,0.028,0,0,
+route12,ECO buffers every 600 um on the nets over a limit or over 0.65 ns at ss; rounds 1 and 2 on the signoff08 layout (transition 12 and 12 pins at ss),0.130,0.000,0.027,0,0,
+cts04,CTS_MAX_WIRE 1000 from the signoff08 placement (layout byte for byte that of signoff08),0.102,0.000,0.028,0,0,
+cts04,a diode at every clock trunk input from the signoff08 placement (clock nets over 0.40 ns: 4; not in the flow),-0.161,-0.161,0.020,0,0,
+cts04,trunk diodes and every trunk held special during both antenna repairs (stopped at global routing on GRT-0232),,,,,,

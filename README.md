@@ -158,13 +158,14 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, the builder's register and gate trees, macro clock pins on their read registers' leaves, the builder's top replaced by an entry chain, root, branches and gate drivers placed by script, heavy tree nets shared among cloned drivers, gated branches balanced with delay cells, repair of setup and hold against the tree, trunk rule |
-| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, fill |
+| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, three ECO rounds, fill |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | ECO round on the routed database (no routed database yet, runs/route09; not in the chain) |
+| `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12) |
+| `make eco-reports` | the same reports on the result of the last ECO round |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlists with and without supply pins, SPEF of each corner, stand-alone SDC of each mode, Liberty models at ss_100C_1v60 and ff_n40C_1v95, in build/flow/handoff |
-| `make signoff` | all of the above except the ECO round, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
+| `make signoff` | all of the above, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
 
 `make signoff` takes hours and runs outside CI. The project's own checks are
 scripts/scan_shift.py (a shift through all eight chains of the final
