@@ -256,7 +256,8 @@ R7  sdc check of the full sign-off passes in both modes, 23 of 23
 R8  electrical check of the full sign-off fails on the cstate1 dout1 pins,
     up to 71.0 fF against 27.56 fF, whose routes detour along the row
     above the macro, and on 261 transition pins at ss (runs/signoff08,
-    signoff/pending)
+    signoff/pending); with the ECO rounds, which put a buffer at each such
+    read port, every dout pin passes (runs/signoff09, not in the chain)
 R9  grid and macros checks of the full sign-off pass, 7 of 7 and 11 of 11
     (runs/signoff08)
 R10 density by region recorded at the trial placement (runs/)
@@ -270,14 +271,14 @@ S3  clocks check of the full sign-off passes: port skew 0.459 ns within
 S4  bench reset runs at 320 ns pass; the port unit bench shows repeated
     reads at 120 ns and none from 140 ns
 L1  the flow's extracted view agrees with the sign-off's (runs/route07);
-    make signoff builds those reports of the routed database; the ECO
-    stage has not given a routed database in three ways of routing only
-    the touched nets (runs/route05, route08, route09) and is not in the
-    chain; the slow extraction has 1.5 times the resistance of the flow's
-    wire model, and a trial with a fitted model did not reach a routed
-    database (runs/route10)
+    make signoff builds those reports of the routed database; three ECO
+    rounds buffer each net over its limit along its routed path and close
+    every transition and capacitance item of the sign-off (runs/route12,
+    runs/signoff09), but their routing left 4 shorts and 17 spacing errors
+    against held nets, so they are not in the chain
 L2  scripts/clock_transition.py fails: 14 of 8,753 clock pins on 3 nets
-    over 0.40 ns at ss, worst 0.548 ns (runs/signoff08, signoff/pending)
+    over 0.40 ns at ss, worst 0.548 ns (runs/signoff08, signoff/pending);
+    causes and two trials in runs/cts04
 L3  clocks check passes (port skew 0.459 ns, clock-pin slew 137 ps at tt);
     hold passes at every corner before any hold buffer that the sign-off
     flags; the builder's top is replaced by a root at the lane centre with

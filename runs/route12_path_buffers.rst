@@ -19,8 +19,8 @@ since they were sized for the old route. flow/eco.tcl then legalizes only
 the new buffers, routes only the touched nets and the nets beside new
 cells with every other net held as a special net, gives diodes from the
 global and then the detailed routes, and fails on any open, routing
-violation, changed untouched net or antenna net. Two such rounds stand
-between detailed routing and fill (6_3 and 6_4).
+violation, changed untouched net or antenna net. Three such rounds stand
+between detailed routing and fill (6_3, 6_4 and 6_5).
 
 The trials ran at eight threads on the routed database of runs/signoff08
 (/var/cache/addax-ldpc/ecop, ecoq, ecor), each reported with the flow's
@@ -79,6 +79,21 @@ With the nets over 0.65 ns taken as well, one round leaves 12 pins on
 three nets at ss. No round adds a hold buffer, since hold passes without
 one; the only cells added are the path buffers and diodes.
 
-The second round of the last trial took 34 nets and 42 buffers; its result
-is in runs/runs.csv. The clean-checkout run with both rounds is
-runs/signoff09.
+The second round of the last trial took 34 nets and 42 buffers and again
+left 12 pins at ss, on one net that it had routed again beside a new
+buffer (its route went from met3 and met4 to 604 um of met1 and 711 um of
+met2). A third round took 12 nets and left 5 pins on one net again at
+0.77 ns. Each round routes again the nets beside its new cells, and a few
+of them come out longer, so each round takes the nets that the one before
+pushed over. The flow runs three rounds.
+
+A review of eco_paths.py found that the span and the load count were
+tested on each branch alone, so a region where branches join could drive
+several times either (a 16-load net kept its driver alone through three
+rounds); the joined region is now tested. A net with a port in the
+near-limit list is now left as it is instead of stopping the round, and
+the paths stage's recipe no longer breaks its FLOW_IN over a line.
+
+The clean-checkout run with these three rounds is runs/signoff09: 261, 69,
+34 and 0 pins over the transition limit at ss after detailed routing and
+after each round, and no capacitance pin after the first.

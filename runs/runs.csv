@@ -43,3 +43,4 @@ route12,ECO buffers every 600 um on the nets over a limit or over 0.65 ns at ss;
 cts04,CTS_MAX_WIRE 1000 from the signoff08 placement (layout byte for byte that of signoff08),0.102,0.000,0.028,0,0,
 cts04,a diode at every clock trunk input from the signoff08 placement (clock nets over 0.40 ns: 4; not in the flow),-0.161,-0.161,0.020,0,0,
 cts04,trunk diodes and every trunk held special during both antenna repairs (stopped at global routing on GRT-0232),,,,,,
+signoff09,make signoff from a clean checkout at 4aa17f2 with three ECO rounds in the chain (electrical passes; 4 shorts and 17 spacing errors from the rounds' routing; not kept in the chain),0.118,0.000,0.027,0,21,486270

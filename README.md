@@ -26,6 +26,18 @@ the earlier layout, which are now replaced. The one open sign-off check is
 electrical, and three of the project's own checks fail: clock_routing,
 clock_transition and scan_enable. Each miss stands in signoff/pending.
 
+Three ECO rounds that buffer every net over its limit along its routed
+path were then added between detailed routing and fill and run the same way
+from a clean checkout of commit 4aa17f2 (runs/signoff09). They closed every
+transition and capacitance miss at every corner with setup +0.118 ns and
+hold unchanged, but their routing left 4 shorts and 17 spacing errors
+against nets that they held, and 11 clock pins at 188 ps at tt, so the
+sign-off failed routing, drc, lvs and clocks. The rounds are therefore not
+in the chain (`make eco` runs them), and the chain at the current commit
+builds the layout of runs/signoff08 again: its stages up to detailed
+routing gave the same database byte for byte in runs/signoff09, and fill
+reads that database.
+
 The table gives the targets against runs/signoff08 (commit 899b2f6).
 
 | Target | Limit | runs/signoff08 |
@@ -86,8 +98,10 @@ views. Still open, each with its row in signoff/pending:
 - scan enable: 2 pins over 0.75 ns at ss (scripts/scan_enable.py,
   0.790 ns).
 
-Later commits change only records and documents; the layout of the
-release is built by `make signoff` from 3741602.
+Later commits add the ECO rounds outside the chain, a near-limit list to
+the extracted reports, and records and documents; the chain still builds
+the release's layout up to detailed routing byte for byte
+(runs/signoff09), and fill reads that database.
 
 ## RTL freeze
 
@@ -111,17 +125,15 @@ south and north ones.
 
 - Transition and capacitance: 45 nets at ss, the worst of them repair
   buffers' nets routed round the cstate macros on met1 and met2 with 20 to
-  51 diodes. Nothing repairs after the antenna repair, and the flow's wire
-  model is kinder than the extraction (runs/route10). The ECO stage on the
-  extracted wires has not given a routed database in three ways of routing
-  only the touched nets (runs/route05, route08, route09), so it is not in
-  the chain. Buffers at the corners of each path round the macros were
-  tried from the fanout trees (runs/route11); its extraction left 406
-  drivers without parasitics, so it gave no comparable figure and is not
-  in the flow.
-- Clock nets: three nets of the snapshot datapath clock, whose loads lie
-  by snap0 and snap1, are over 0.40 ns at ss (worst 0.548 ns), and trunk
-  wire leaves met3 and met4 for a few um at many pins.
+  51 diodes. The ECO rounds close them (runs/route12, runs/signoff09), but
+  the detailed router does not see the nets that a round holds, so their
+  routing left shorts; they stay out of the chain until it does.
+- Clock nets: three nets of the snapshot datapath clock are over 0.40 ns
+  at ss (worst 0.548 ns). The worst was moved to met1 and met2 by the
+  antenna repair after routing, and the other two are clones of 1.7 to
+  2.0 mm (runs/cts04). The antenna repairs route 36 trunks again on signal
+  layers, which also gives a third of the trunk pieces off met3 and met4;
+  three attempts on the trunk layers have missed.
 - Clock tree against the plan: insertion delay 4.05 to 5.00 ns at ss
   against about 3 ns, and 0.654 ns of skew between registers that exchange
   data against 0.3 ns. Neither has a limit of its own; the sign-off's
@@ -158,14 +170,14 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, the builder's register and gate trees, macro clock pins on their read registers' leaves, the builder's top replaced by an entry chain, root, branches and gate drivers placed by script, heavy tree nets shared among cloned drivers, gated branches balanced with delay cells, repair of setup and hold against the tree, trunk rule |
-| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, three ECO rounds, fill |
+| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, fill |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12) |
+| `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12); not in the chain, since its routing leaves shorts (runs/signoff09) |
 | `make eco-reports` | the same reports on the result of the last ECO round |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlists with and without supply pins, SPEF of each corner, stand-alone SDC of each mode, Liberty models at ss_100C_1v60 and ff_n40C_1v95, in build/flow/handoff |
-| `make signoff` | all of the above, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
+| `make signoff` | all of the above except the ECO rounds, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
 
 `make signoff` takes hours and runs outside CI. The project's own checks are
 scripts/scan_shift.py (a shift through all eight chains of the final
