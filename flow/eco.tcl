@@ -395,21 +395,61 @@ proc hold_shape {swire shape} {
     odb::dbSBox_create $swire $via $x $y STRIPE
     return
   }
-  # The router reads a special wire as a centre line and a width, so the
-  # width must be even; a patch of odd width is read along its other side
-  set xl [$shape xMin]
-  set yl [$shape yMin]
-  set xh [$shape xMax]
-  set yh [$shape yMax]
+  hold_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+}
+
+# The router reads a special wire as a centre line and a width, so the
+# width must be even; a patch of odd width is read along its other side
+proc hold_box {swire layer xl yl xh yh} {
   set dx [expr {$xh - $xl}]
   set dy [expr {$yh - $yl}]
   if {($dx >= $dy || $dx % 2) && $dy % 2 == 0} {
-    odb::dbSBox_create $swire [$shape getTechLayer] $xl $yl $xh $yh STRIPE $::odb::dbSBox_HORIZONTAL $dy
+    odb::dbSBox_create $swire $layer $xl $yl $xh $yh STRIPE $::odb::dbSBox_HORIZONTAL $dy
   } elseif {$dx % 2 == 0} {
-    odb::dbSBox_create $swire [$shape getTechLayer] $xl $yl $xh $yh STRIPE $::odb::dbSBox_VERTICAL $dx
+    odb::dbSBox_create $swire $layer $xl $yl $xh $yh STRIPE $::odb::dbSBox_VERTICAL $dx
   } else {
     error "eco: shape of odd size $dx x $dy on [[$swire getNet] getName]"
   }
+}
+
+# The path shapes leave out the patches (RECT entries) that a route adds
+# at a pin, and the router then routed other nets through them (4 shorts
+# and 17 spacing errors in runs/signoff09). A patch is held from its four
+# offsets, which follow its opcode in the wire, against the last point
+# that the decoder gives on its layer.
+proc hold_patches {swire wire} {
+  set patches {}
+  set entries [$wire length]
+  for {set index 0} {$index < $entries} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} {
+      lappend patches [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  if {![llength $patches]} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set found 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $::odb::dbWireDecoder_RECT} {
+      lassign [lindex $patches $found] xl yl xh yh
+      hold_box $swire [$decoder getLayer] [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}]
+      incr found
+    }
+  }
+  $decoder -delete
+  if {$found != [llength $patches]} {
+    error "eco: [llength $patches] patches in the wire of [[$swire getNet] getName], $found decoded"
+  }
+  return $found
 }
 
 proc hold_nets {block touched} {
@@ -424,6 +464,7 @@ proc hold_nets {block touched} {
     }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach_shape $wire [list hold_shape $swire]
+    hold_patches $swire $wire
     odb::dbWire_detach $wire
     lappend held $net $wire [net_guides $net]
     $net clearGuides

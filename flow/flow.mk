@@ -237,10 +237,7 @@ $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 # that the extracted reports of the stage before show over a transition or
 # capacitance limit along their own routes (flow/eco_paths.py), then
 # legalizes the new buffers and routes only the touched nets (flow/eco.tcl).
-# Three rounds close every transition and capacitance miss, but their
-# routing leaves shorts and spacing errors that the router does not report
-# against the held nets (runs/signoff09), so fill still reads the routed
-# database and make eco runs the rounds on their own.
+# Fill reads the result of the third round.
 flow_corners := slow typical fast
 
 define flow_extracted
@@ -290,10 +287,10 @@ $(eval $(call flow_eco_round,6_2_routed,6_3))
 $(eval $(call flow_eco_round,6_3_eco,6_4))
 $(eval $(call flow_eco_round,6_4_eco,6_5))
 
-$(flow_keys)/6_6_filled.key: $(FLOW_BUILD)/6_2_routed.odb flow/fill.tcl FORCE
+$(flow_keys)/6_6_filled.key: $(FLOW_BUILD)/6_5_eco.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
 $(FLOW_BUILD)/6_6_filled.odb: $(flow_keys)/6_6_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_2_routed.odb)
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_5_eco.odb)
 
 # ----------------------------------------------------------------------------
 # Final views
