@@ -233,7 +233,8 @@ constraints, flow, run records and documents gave rows L1 to L6 below.
 =============================
 
 The state of each covering test or run is listed below. The full sign-off
-figures come from runs/signoff08, a clean-checkout run of commit 899b2f6.
+figures come from runs/signoff10 (commit 76ed4de), a clean-checkout run
+resumed at the ECO rounds, and from runs/signoff08 where so marked.
 
 === =======================================================================
 ID  State
@@ -253,11 +254,9 @@ R6  bench runs reset_core, reset_cfg and reset_both pass, also in gatesim;
     the port unit bench sweeps 80 start offsets for each reset
 R7  sdc check of the full sign-off passes in both modes, 23 of 23
     (runs/signoff08)
-R8  electrical check of the full sign-off fails on the cstate1 dout1 pins,
-    up to 71.0 fF against 27.56 fF, whose routes detour along the row
-    above the macro, and on 261 transition pins at ss (runs/signoff08,
-    signoff/pending); with the ECO rounds, which put a buffer at each such
-    read port, every dout pin passes (runs/signoff09, not in the chain)
+R8  electrical check of the full sign-off passes on every dout pin; the
+    ECO rounds put a buffer at each cstate1 read port whose route detoured
+    (up to 71.0 fF against 27.56 fF in runs/signoff08) (runs/signoff10)
 R9  grid and macros checks of the full sign-off pass, 7 of 7 and 11 of 11
     (runs/signoff08)
 R10 density by region recorded at the trial placement (runs/)
@@ -271,26 +270,27 @@ S3  clocks check of the full sign-off passes: port skew 0.459 ns within
 S4  bench reset runs at 320 ns pass; the port unit bench shows repeated
     reads at 120 ns and none from 140 ns
 L1  the flow's extracted view agrees with the sign-off's (runs/route07);
-    make signoff builds those reports of the routed database; three ECO
-    rounds buffer each net over its limit along its routed path and close
-    every transition and capacitance item of the sign-off (runs/route12,
-    runs/signoff09), but their routing left 4 shorts and 17 spacing errors
-    against held nets, so they are not in the chain
-L2  scripts/clock_transition.py fails: 14 of 8,753 clock pins on 3 nets
-    over 0.40 ns at ss, worst 0.548 ns (runs/signoff08, signoff/pending);
+    make signoff builds those reports; three ECO rounds buffer each net over
+    its limit along its routed path and route again only the touched nets,
+    holding the others with their pin patches; every transition and
+    capacitance item of the sign-off passes (runs/route12, runs/signoff10);
+    the rounds' own checks missed shorts against held nets once
+    (runs/signoff09)
+L2  scripts/clock_transition.py fails: 18 of 8,757 clock pins on 3 nets
+    over 0.40 ns at ss, worst 0.573 ns (runs/signoff10, signoff/pending);
     causes and two trials in runs/cts04
-L3  clocks check passes (port skew 0.459 ns, clock-pin slew 137 ps at tt);
-    hold passes at every corner before any hold buffer that the sign-off
-    flags; the builder's top is replaced by a root at the lane centre with
-    branches placed by script (runs/cts03); scripts/clock_routing.py fails
-    on 888 pieces and vias off met3 and met4, mostly pin access a few um
-    past its 2 um reach (runs/signoff08, signoff/pending)
-L4  the LEF abstract check and the Liberty check pass on the runs/signoff08
-    views (worst arc 4.5 ps); every hand-off SDC is read by a bare sta
-    without error
+L3  hold passes at every corner before any hold buffer; port skew passes
+    (0.466 ns); the clocks check fails on the tt clock-pin slew, 168 ps on
+    9 pins of a leaf net that the first ECO round routed again (runs/signoff10,
+    signoff/pending; 137 ps, pass, in runs/signoff08); the builder's top is
+    replaced by a root at the lane centre with branches placed by script
+    (runs/cts03); scripts/clock_routing.py fails on 888 pieces and vias off
+    met3 and met4, a third of them on trunks that the antenna repairs route
+    again (runs/cts04, signoff/pending)
+L4  the LEF abstract check and the Liberty check pass on the runs/signoff10
+    views; every hand-off SDC is read by a bare sta without error
 L5  specification section 12 gives the runs/signoff08 figures and names
-    each miss
-L6  scripts/scan_enable.py fails on 2 of 7,009 pins over 0.75 ns at ss
-    (0.790 ns); the delay, 6.71 ns against 23.1 ns, passes
-    (runs/signoff08, signoff/pending)
+    each miss; the clock figures of runs/signoff10 differ by at most 20 ps
+L6  scripts/scan_enable.py passes: 7,009 pins, worst 0.644 ns, delay
+    7.26 ns against 23.2 ns (runs/signoff10)
 === =======================================================================

@@ -44,3 +44,4 @@ cts04,CTS_MAX_WIRE 1000 from the signoff08 placement (layout byte for byte that 
 cts04,a diode at every clock trunk input from the signoff08 placement (clock nets over 0.40 ns: 4; not in the flow),-0.161,-0.161,0.020,0,0,
 cts04,trunk diodes and every trunk held special during both antenna repairs (stopped at global routing on GRT-0232),,,,,,
 signoff09,make signoff from a clean checkout at 4aa17f2 with three ECO rounds in the chain (electrical passes; 4 shorts and 17 spacing errors from the rounds' routing; not kept in the chain),0.118,0.000,0.027,0,21,486270
+signoff10,make signoff at 76ed4de resumed in the signoff09 clone from the ECO rounds (held nets keep their pin patches; routing/drc/lvs and electrical pass; clocks fails on tt clock-pin slew),0.116,0.000,0.027,0,0,486298

@@ -67,3 +67,6 @@ handoff/ stay as recorded from it. Before the rounds return to the chain,
 the held nets must be visible to the router (or the rounds' results checked
 for shorts and spacing by the flow), and clock leaf nets must stay out of
 the nets routed again.
+
+The cause was then found in the held nets' pin patches, and the rounds
+went back into the chain with that fix (runs/signoff10).

@@ -9,75 +9,72 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block, signal wires on met1 to met4 (runs/signoff08 layout, commit 899b2f6)](runs/figures/final_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff10 layout, commit 76ed4de)](runs/figures/final_routed.png)
 
 ## Status
 
 The design is **not signed off**. `make signoff` ran from a clean checkout
-at commit 899b2f6 through every stage, the hand-off views, the full sign-off
-in both modes at every corner and the project's own checks (runs/signoff08;
-runs/signoff.csv is recorded from it, and handoff/ holds its views). The
-sign-off ended SIGNOFF FAIL with 26 checks passed. Setup and hold pass at
-every corner in both modes, and so do port skew, the clock-pin slew at tt,
-equivalence, antenna, parasitics, routing, DRC, LVS, gate-level simulation
-and IR. slack and clocks failed only on their pending rows, which had
-nothing left under them and are gone, and rebuilt on the hand-off views of
-the earlier layout, which are now replaced. The one open sign-off check is
-electrical, and three of the project's own checks fail: clock_routing,
-clock_transition and scan_enable. Each miss stands in signoff/pending.
+through every stage, three ECO rounds after detailed routing, the hand-off
+views, the full sign-off in both modes at every corner and the project's
+own checks (runs/signoff10, commit 76ed4de; runs/signoff.csv is recorded
+from it, and handoff/ holds its views). The run began at commit 4aa17f2
+(runs/signoff09), whose ECO routing left shorts, and went on from the ECO
+rounds at 76ed4de; its stages up to detailed routing are byte for byte
+those of runs/signoff08.
 
-Three ECO rounds that buffer every net over its limit along its routed
-path were then added between detailed routing and fill and run the same way
-from a clean checkout of commit 4aa17f2 (runs/signoff09). They closed every
-transition and capacitance miss at every corner with setup +0.118 ns and
-hold unchanged, but their routing left 4 shorts and 17 spacing errors
-against nets that they held, and 11 clock pins at 188 ps at tt, so the
-sign-off failed routing, drc, lvs and clocks. The rounds are therefore not
-in the chain (`make eco` runs them), and the chain at the current commit
-builds the layout of runs/signoff08 again: its stages up to detailed
-routing gave the same database byte for byte in runs/signoff09, and fill
-reads that database.
+The sign-off ended SIGNOFF FAIL with 27 checks passed. Setup and hold pass
+at every corner in both modes, and so do port skew, every transition and
+capacitance item (electrical failed only on its pending row, which had
+nothing left under it and is gone), equivalence, antenna, parasitics,
+routing, DRC, LVS, gate-level simulation and IR. rebuilt failed on the
+hand-off views of the earlier layout, which are now replaced. The one open
+sign-off check is clocks: 9 register clock pins are at up to 168 ps at tt
+against 150 ps, on a leaf net that the first ECO round routed again. Two of
+the project's own checks fail, clock_routing and clock_transition. Each
+miss stands in signoff/pending.
 
-The table gives the targets against runs/signoff08 (commit 899b2f6).
+The table gives the targets against runs/signoff10 (commit 76ed4de), with
+runs/signoff08 (commit 899b2f6, the layout of release 1.0) beside it.
 
-| Target | Limit | runs/signoff08 |
-|---|---|---|
-| Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles |
-| Iteration interval | 560 cycles (plan 540) | 517 cycles |
-| Line and branch coverage | 90% each | 99.59%, 99.26% |
-| Mutants, all modules / control | 85% / 70% | 90% / 85% |
-| Gate-level bench | all runs pass | 24 of 24 |
-| Final netlist against the RTL and the synthesized netlist | proved | pass (3 of 21,669 rtl compare points on 20,000 random cycles) |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.102 ns |
-| Hold at ss / tt / ff | 0 ns | +0.251 / +0.089 / +0.028 ns |
-| Port skew (with macros) | 0.5 ns | 0.459 ns |
-| Clock-pin transition at tt | 150 ps | 137 ps |
-| Max transition, data nets | 0.75 ns | **261 pins over at ss** on 45 nets (worst 2.398 ns) |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **14 pins on 3 nets over at ss** (worst 0.548 ns) |
-| Capacitance | Liberty | **7 pins over at ss** (next_beat[0]/Q 479.8 fF against 365.3 fF; cstate1 dout1 up to 71.0 fF) |
-| Antenna, parasitics, routing, DRC, LVS | clean | clean |
-| Static IR drop | 2% per rail | 0.117% (2.1 mV) |
-| Power on the bench workload | | 133.4 mW |
-| Starting utilization | 45% | 44.71% (45.41% with scan twins) |
-| Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 |
-| Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | **fails: 888 pieces and vias off met3/met4**, mostly pin access past its 2 um reach; every trunk has the rule |
-| core_clk insertion delay at ss (plan) | about 3 ns | 4.05 to 5.00 ns, mean 4.51 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.654 ns worst |
-| Scan shift, four-state reset, SDC derates | scripts pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | **fails: 2 pins over 0.75 ns** (0.790 ns); delay 6.71 ns against 23.1 ns |
-| Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (worst Liberty arc 4.5 ps) |
+| Target | Limit | runs/signoff10 | runs/signoff08 |
+|---|---|---|---|
+| Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
+| Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
+| Line and branch coverage | 90% each | pass | 99.59%, 99.26% |
+| Mutants, all modules / control | 85% / 70% | pass | 90% / 85% |
+| Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
+| Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.116 ns | +0.102 ns |
+| Hold at ss / tt / ff | 0 ns | +0.250 / +0.089 / +0.027 ns | +0.251 / +0.089 / +0.028 ns |
+| Port skew (with macros) | 0.5 ns | 0.466 ns | 0.459 ns |
+| Clock-pin transition at tt | 150 ps | **168 ps, 9 pins over** | 137 ps |
+| Max transition, data nets | 0.75 ns | pass at every corner | **261 pins over at ss** (worst 2.398 ns) |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **18 pins on 3 nets over at ss** (worst 0.573 ns) | **14 pins on 3 nets** (worst 0.548 ns) |
+| Capacitance | Liberty | pass at every corner | **7 pins over at ss** |
+| Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
+| Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
+| Power on the bench workload | | 133.6 mW | 133.4 mW |
+| Starting utilization | 45% | 44.71% | 44.71% |
+| Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
+| Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | **fails: 888 pieces and vias** | **fails: 888** |
+| core_clk insertion delay at ss (plan) | about 3 ns | 4.03 to 5.00 ns, mean 4.50 ns | 4.05 to 5.00 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.653 ns worst | 0.654 ns |
+| Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.644 ns; 7.26 ns against 23.2 ns) | **fails: 2 pins over** (0.790 ns) |
+| Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass | pass |
 
-runs/excerpts/signoff08.txt holds the sign-off verdict lines and the own
-checks' summaries, and runs/excerpts/signoff08_paths.txt the worst setup and
-hold paths of each path group at ss, tt and ff. The figures of earlier
-layouts are in runs/signoff03 to runs/signoff07.
+Coverage and mutant percentages of runs/signoff10 are in its sign-off
+report, which passed both checks; the table does not repeat them.
+runs/excerpts/signoff10.txt holds the sign-off verdict lines, the own
+checks' summaries and the flow's reports after each ECO round. The figures
+of earlier layouts are in runs/signoff03 to runs/signoff09.
 
 ## Release 1.0
 
 Release 1.0 is commit 3741602 (runs/release01). A clean checkout of it ran
 `make signoff` and then `signoff run signoff/addax_ldpc.toml --release`;
-the run rebuilt the layout of runs/signoff08 byte for byte, so the figures
-of the table above are the release's figures. The verdicts were SIGNOFF
+the run rebuilt the layout of runs/signoff08 byte for byte, so the
+runs/signoff08 column of the table above gives the release's figures. The verdicts were SIGNOFF
 OPEN with 29 checks passed and electrical open, and under the release bars
 SIGNOFF FAIL with 30 passed and electrical failed. The committed hand-off
 views passed the rebuilt check.
@@ -98,10 +95,9 @@ views. Still open, each with its row in signoff/pending:
 - scan enable: 2 pins over 0.75 ns at ss (scripts/scan_enable.py,
   0.790 ns).
 
-Later commits add the ECO rounds outside the chain, a near-limit list to
-the extracted reports, and records and documents; the chain still builds
-the release's layout up to detailed routing byte for byte
-(runs/signoff09), and fill reads that database.
+Later commits add the three ECO rounds to the chain (runs/signoff10). They
+close the electrical and scan-enable misses of the release and open the
+tt clock-pin slew; no release has been made from them yet.
 
 ## RTL freeze
 
@@ -123,22 +119,23 @@ south and north ones.
 
 ## Known misses
 
-- Transition and capacitance: 45 nets at ss, the worst of them repair
-  buffers' nets routed round the cstate macros on met1 and met2 with 20 to
-  51 diodes. The ECO rounds close them (runs/route12, runs/signoff09), but
-  the detailed router does not see the nets that a round holds, so their
-  routing left shorts; they stay out of the chain until it does.
+- Clock-pin slew at tt: 9 register clock pins at up to 168 ps against
+  150 ps, on a clock leaf net that the first ECO round routed again beside
+  its new buffers (515 um before, 708 um after). The rounds route again
+  every net with a low-layer shape beside a new cell, clock leaf nets
+  included (runs/signoff10).
 - Clock nets: three nets of the snapshot datapath clock are over 0.40 ns
-  at ss (worst 0.548 ns). The worst was moved to met1 and met2 by the
+  at ss (worst 0.573 ns). The worst was moved to met1 and met2 by the
   antenna repair after routing, and the other two are clones of 1.7 to
   2.0 mm (runs/cts04). The antenna repairs route 36 trunks again on signal
   layers, which also gives a third of the trunk pieces off met3 and met4;
   three attempts on the trunk layers have missed.
-- Clock tree against the plan: insertion delay 4.05 to 5.00 ns at ss
-  against about 3 ns, and 0.654 ns of skew between registers that exchange
-  data against 0.3 ns. Neither has a limit of its own; the sign-off's
-  clock checks pass.
-- Scan enable: two pins of the scan-enable tree are over 0.75 ns at ss.
+- Clock tree against the plan: insertion delay 4.03 to 5.00 ns at ss
+  against about 3 ns, and 0.653 ns of skew between registers that exchange
+  data against 0.3 ns. Neither has a limit of its own.
+- The ECO rounds check their own routing for opens, router violations and
+  antennas, but the router reports no violation against a held net, so a
+  short against one is found only by the sign-off (runs/signoff09).
 - Six mutants survive; runs/function02 gives the reasoning for each.
 
 ## Size
@@ -146,9 +143,9 @@ south and north ones.
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff08 holds
-40,933 standard cells of 481,901 um2, antenna diodes included, besides the
-taps and the fill, at 48.5% of the core.
+36,000, so LANES stays 16. The layout of runs/signoff10 holds
+41,245 standard cells of 486,298 um2, antenna diodes and 289 ECO buffers
+included, besides the taps and the fill, at 48.6% of the core.
 
 ## Using it
 
@@ -170,14 +167,14 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, the builder's register and gate trees, macro clock pins on their read registers' leaves, the builder's top replaced by an entry chain, root, branches and gate drivers placed by script, heavy tree nets shared among cloned drivers, gated branches balanced with delay cells, repair of setup and hold against the tree, trunk rule |
-| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, fill |
+| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, three ECO rounds, fill |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12); not in the chain, since its routing leaves shorts (runs/signoff09) |
+| `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12, runs/signoff10) |
 | `make eco-reports` | the same reports on the result of the last ECO round |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
 | `make handoff` | GDS, LEF abstract, netlists with and without supply pins, SPEF of each corner, stand-alone SDC of each mode, Liberty models at ss_100C_1v60 and ff_n40C_1v95, in build/flow/handoff |
-| `make signoff` | all of the above except the ECO rounds, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
+| `make signoff` | all of the above, then `signoff run` and the project's own checks (scripts/signoff_checks.sh) |
 
 `make signoff` takes hours and runs outside CI. The project's own checks are
 scripts/scan_shift.py (a shift through all eight chains of the final
