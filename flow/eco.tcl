@@ -195,6 +195,9 @@ proc changed_cells {block cells} {
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[string match eco_keep_out_* $name]} {
+      continue
+    }
     if {![dict exists $cells $name]} {
       dict set changed $name new
     } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
@@ -221,7 +224,180 @@ proc unlock_cells {locked} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Keep-out over clock wires
+# ----------------------------------------------------------------------------
+# A net with a wire beside a new cell is routed again, and a clock leaf net
+# routed so came out 40% longer and over the clock-pin transition limit at
+# tt (runs/signoff10). While new cells and diodes are placed and routed,
+# every free site within 0.5 um of a clock shape on li1 to met2 therefore
+# holds a fixed fill cell, and the fill cells go before the checks.
+proc clock_box {shape} {
+  upvar 2 boxes boxes margin margin
+  if {![$shape isVia] && [[$shape getTechLayer] getName] ni {li1 met1 met2}} {
+    return
+  }
+  if {[$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] ni {li1 met1}} {
+    return
+  }
+  lappend boxes [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+}
+
+# Site intervals of each row that a box list covers; rows by their lower edge
+proc row_intervals {rows boxes strict} {
+  upvar 1 row_pitch pitch row_base base
+  set found {}
+  foreach box $boxes {
+    lassign $box xl yl xh yh pad
+    if {$pad eq ""} {
+      set pad 0
+    }
+    set first [expr {($yl - $base) / $pitch - 1}]
+    set last [expr {($yh - $base) / $pitch + 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set y [expr {$base + $index * $pitch}]
+      if {![dict exists $rows $y]} {
+        continue
+      }
+      if {$strict ? !($y < $yh && $yl < $y + $pitch) : !($y <= $yh && $yl <= $y + $pitch)} {
+        continue
+      }
+      foreach row [dict get $rows $y] {
+        lassign $row id x0 width count
+        if {$strict} {
+          set low [expr {int(floor(double($xl - $x0) / $width)) - $pad}]
+          set high [expr {int(ceil(double($xh - $x0) / $width)) - 1 + $pad}]
+        } else {
+          set low [expr {int(ceil(double($xl - $x0) / $width)) - 1}]
+          set high [expr {int(floor(double($xh - $x0) / $width))}]
+        }
+        set low [expr {max($low, 0)}]
+        set high [expr {min($high, $count - 1)}]
+        if {$low <= $high} {
+          dict lappend found $id [list $low $high]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc merge_intervals {intervals} {
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] && $low <= [lindex $merged end 1] + 1} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+
+proc place_keep_out {block set_aside clock_network changed} {
+  set margin [expr {[$block getDbUnitsPerMicron] / 2}]
+  set boxes {}
+  foreach {name wire} $set_aside {
+    if {[dict exists $clock_network $name]} {
+      foreach_shape $wire clock_box
+    }
+  }
+
+  set rows {}
+  set id 0
+  set row_pitch 0
+  set row_base ""
+  foreach row [$block getRows] {
+    set site [$row getSite]
+    lassign [$row getOrigin] x0 y0
+    dict lappend rows $y0 [list $id $x0 [$site getWidth] [$row getSiteCount]]
+    set row_y($id) $y0
+    set row_x($id) $x0
+    set row_width($id) [$site getWidth]
+    set row_pitch [$site getHeight]
+    if {$row_base eq "" || $y0 < $row_base} {
+      set row_base $y0
+    }
+    incr id
+  }
+
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set pad [expr {[[$inst getMaster] getName] eq $::env(KIT_TIE_CELL) ? 1 : 0}]
+    lappend cells [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pad]
+  }
+  set blocked [row_intervals $rows $boxes 0]
+  set occupied [row_intervals $rows $cells 1]
+
+  set masters {}
+  foreach name $::env(FILL_CELLS) {
+    set master [[ord::get_db] findMaster $name]
+    lappend masters [expr {[$master getWidth] / $row_width(0)}] $master
+  }
+  set placed 0
+  set sites 0
+  dict for {id intervals} $blocked {
+    set taken {}
+    if {[dict exists $occupied $id]} {
+      set taken [merge_intervals [dict get $occupied $id]]
+    }
+    foreach interval [merge_intervals $intervals] {
+      lassign $interval low high
+      set free {}
+      foreach cell $taken {
+        lassign $cell cell_low cell_high
+        if {$cell_high < $low || $cell_low > $high} {
+          continue
+        }
+        if {$cell_low > $low} {
+          lappend free [list $low [expr {$cell_low - 1}]]
+        }
+        set low [expr {$cell_high + 1}]
+      }
+      if {$low <= $high} {
+        lappend free [list $low $high]
+      }
+      foreach run $free {
+        lassign $run site last
+        while {$site <= $last} {
+          foreach {span master} $masters {
+            if {$site + $span - 1 <= $last} {
+              break
+            }
+          }
+          set inst [odb::dbInst_create $block $master eco_keep_out_$placed]
+          $inst setLocation [expr {$row_x($id) + $site * $row_width($id)}] $row_y($id)
+          $inst setPlacementStatus FIRM
+          incr placed
+          incr sites $span
+          incr site $span
+        }
+      }
+    }
+  }
+  puts "eco: [llength $boxes] clock shapes, $placed keep-out cells on $sites free sites"
+}
+
+proc remove_keep_out {block} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match eco_keep_out_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set changed [changed_cells $block $cells_before]
+place_keep_out $block $set_aside $clock_network $changed
+global_connect
 set locked [lock_cells_except $block $changed]
 set_placement_padding -global -left $::env(DPL_PADDING) -right $::env(DPL_PADDING)
 set_placement_padding -masters $::env(KIT_TIE_CELL) -left 1 -right 1
@@ -271,6 +447,9 @@ proc placed_boxes {block cells} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+      continue
+    }
+    if {[string match eco_keep_out_* $name]} {
       continue
     }
     set box [$inst getBBox]
@@ -576,7 +755,8 @@ if {[dict size $touched]} {
   set cells [repair_routed $block $::env(ECO_ANTENNA_MARGIN)]
   for {set pass 1} {1} {incr pass} {
     set beside [held_beside $block $cells $held $clock_network]
-    puts "eco: [dict size $beside] held nets beside new diodes"
+    set leaves [llength [lmap name [dict keys $beside] {expr {[dict exists $clock_network $name] ? 1 : [continue]}}]]
+    puts "eco: [dict size $beside] held nets beside new diodes, $leaves of them clock leaf nets"
     if {![dict size $beside]} {
       break
     }
@@ -644,6 +824,11 @@ if {[dict size $touched]} {
   set violations 0
   puts "eco: no nets to route"
 }
+
+puts "eco: [remove_keep_out $block] keep-out cells removed"
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters $::env(KIT_TIE_CELL) -left 1 -right 1
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Checks of the routed result
