@@ -812,10 +812,10 @@ if {[dict size $touched]} {
   # A diode from these passes can also land under a held net's wire, and
   # the router then left met1 shorts against it (runs/signoff11). Fixed
   # fill cells beside the held wires pushed the routed nets into detours
-  # of up to 2.3 mm. Held nets beside new diodes are therefore released and
-  # routed globally again, as after the repair at global routing, and the
-  # pin access is worked out afresh, since the cells beside the new diodes
-  # kept access points that their guides missed (DRT-0218).
+  # of up to 2.3 mm, and held nets released on their stored guides stopped
+  # the router (DRT-0218). Held nets beside new diodes are therefore
+  # released and routed globally again, as after the repair at global
+  # routing, before the next detailed route.
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set diodes [diode_count $block]
     set cells [record_cells $block]
@@ -843,7 +843,6 @@ if {[dict size $touched]} {
         [$block findNet $name] clearSpecial
       }
       set touched [dict merge $touched $beside]
-      clear_pin_access $block
     }
     detailed_route -output_drc $markers -verbose 1
   }
