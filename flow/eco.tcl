@@ -810,15 +810,87 @@ if {[dict size $touched]} {
   }
 
   # A diode from these passes can also land under a held net's wire, and
-  # the router then left met1 shorts against it (runs/signoff11). Fixed
-  # fill cells beside the held wires pushed the routed nets into detours
-  # of up to 2.3 mm, and held nets released on their stored guides stopped
-  # the router (DRT-0218). Held nets beside new diodes are therefore
-  # released and routed globally again, as after the repair at global
-  # routing, before the next detailed route.
+  # the router then left met1 shorts against it (runs/signoff11). Before
+  # each pass, the free sites within 0.5 um of a held li1 or met1 shape
+  # within 5 um of a gate of the routed nets get fixed fill cells as well.
+  proc held_box {shape} {
+    upvar 2 boxes boxes margin margin bins bins
+    if {![$shape isVia] && [[$shape getTechLayer] getName] ni {li1 met1}} {
+      return
+    }
+    if {[$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] ni {li1 met1}} {
+      return
+    }
+    set xl [$shape xMin]
+    set yl [$shape yMin]
+    set xh [$shape xMax]
+    set yh [$shape yMax]
+    for {set x [expr {$xl / 10000}]} {$x <= $xh / 10000} {incr x} {
+      for {set y [expr {$yl / 10000}]} {$y <= $yh / 10000} {incr y} {
+        if {![dict exists $bins $x,$y]} {
+          continue
+        }
+        foreach box [dict get $bins $x,$y] {
+          lassign $box bxl byl bxh byh
+          if {$xl <= $bxh && $bxl <= $xh && $yl <= $byh && $byl <= $yh} {
+            lappend boxes [list [expr {max($xl - $margin, $bxl)}] [expr {max($yl - $margin, $byl)}] \
+              [expr {min($xh + $margin, $bxh)}] [expr {min($yh + $margin, $byh)}]]
+          }
+        }
+      }
+    }
+  }
+
+  proc held_shapes {wire bins margin} {
+    set boxes {}
+    foreach_shape $wire held_box
+    return $boxes
+  }
+
+  proc keep_out_held {block held touched} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {$dbu / 2}]
+    set reach [expr {5 * $dbu}]
+    set gates 0
+    set bins {}
+    dict for {name flag} $touched {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set xl [expr {[$box xMin] - $reach}]
+        set yl [expr {[$box yMin] - $reach}]
+        set xh [expr {[$box xMax] + $reach}]
+        set yh [expr {[$box yMax] + $reach}]
+        incr gates
+        for {set x [expr {$xl / 10000}]} {$x <= $xh / 10000} {incr x} {
+          for {set y [expr {$yl / 10000}]} {$y <= $yh / 10000} {incr y} {
+            dict lappend bins $x,$y [list $xl $yl $xh $yh]
+          }
+        }
+      }
+    }
+    set boxes {}
+    set nets 0
+    foreach {net wire guides} $held {
+      set found [held_shapes $wire $bins $margin]
+      if {[llength $found]} {
+        lappend boxes {*}$found
+        incr nets
+      }
+    }
+    return "$gates gates of routed nets, $nets held nets near them, [fill_keep_out $block $boxes {}]"
+  }
+
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set diodes [diode_count $block]
     set cells [record_cells $block]
+    puts "eco: antenna pass $pass, [keep_out_held $block $held $touched]"
     set locked [lock_cells_except $block {}]
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
     unlock_cells $locked
@@ -828,22 +900,7 @@ if {[dict size $touched]} {
       break
     }
     set beside [held_beside $block $cells $held $clock_network]
-    puts "eco: [dict size $beside] held nets beside the new diodes routed again"
-    if {[dict size $beside]} {
-      release_nets $held
-      dict for {name flag} $beside {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-      }
-      dict for {name flag} $touched {
-        [$block findNet $name] setSpecial
-      }
-      global_route_nets $block routed$pass $beside
-      set held [hold_nets $block $beside]
-      dict for {name flag} $touched {
-        [$block findNet $name] clearSpecial
-      }
-      set touched [dict merge $touched $beside]
-    }
+    puts "eco: [dict size $beside] held nets beside the new diodes"
     detailed_route -output_drc $markers -verbose 1
   }
   set violations [drt::detailed_route_num_drvs]
