@@ -304,12 +304,7 @@ proc place_keep_out {block set_aside clock_network changed} {
       foreach_shape $wire clock_box
     }
   }
-  puts "eco: [llength $boxes] clock shapes, [fill_keep_out $block $boxes $changed]"
-}
 
-# Fixed fill cells on every free site that a box touches
-set keep_out_count 0
-proc fill_keep_out {block boxes changed} {
   set rows {}
   set id 0
   set row_pitch 0
@@ -376,8 +371,7 @@ proc fill_keep_out {block boxes changed} {
               break
             }
           }
-          set inst [odb::dbInst_create $block $master eco_keep_out_$::keep_out_count]
-          incr ::keep_out_count
+          set inst [odb::dbInst_create $block $master eco_keep_out_$placed]
           $inst setLocation [expr {$row_x($id) + $site * $row_width($id)}] $row_y($id)
           $inst setPlacementStatus FIRM
           incr placed
@@ -387,7 +381,7 @@ proc fill_keep_out {block boxes changed} {
       }
     }
   }
-  return "$placed keep-out cells on $sites free sites"
+  puts "eco: [llength $boxes] clock shapes, $placed keep-out cells on $sites free sites"
 }
 
 proc remove_keep_out {block} {
@@ -810,87 +804,28 @@ if {[dict size $touched]} {
   }
 
   # A diode from these passes can also land under a held net's wire, and
-  # the router then left met1 shorts against it (runs/signoff11). Before
-  # each pass, the free sites within 0.5 um of a held li1 or met1 shape
-  # within 5 um of a gate of the routed nets get fixed fill cells as well.
-  proc held_box {shape} {
-    upvar 2 boxes boxes margin margin bins bins
-    if {![$shape isVia] && [[$shape getTechLayer] getName] ni {li1 met1}} {
-      return
-    }
-    if {[$shape isVia] && [[[$shape getTechVia] getBottomLayer] getName] ni {li1 met1}} {
-      return
-    }
-    set xl [$shape xMin]
-    set yl [$shape yMin]
-    set xh [$shape xMax]
-    set yh [$shape yMax]
-    for {set x [expr {$xl / 10000}]} {$x <= $xh / 10000} {incr x} {
-      for {set y [expr {$yl / 10000}]} {$y <= $yh / 10000} {incr y} {
-        if {![dict exists $bins $x,$y]} {
-          continue
-        }
-        foreach box [dict get $bins $x,$y] {
-          lassign $box bxl byl bxh byh
-          if {$xl <= $bxh && $bxl <= $xh && $yl <= $byh && $byl <= $yh} {
-            lappend boxes [list [expr {max($xl - $margin, $bxl)}] [expr {max($yl - $margin, $byl)}] \
-              [expr {min($xh + $margin, $bxh)}] [expr {min($yh + $margin, $byh)}]]
-          }
-        }
-      }
-    }
-  }
-
-  proc held_shapes {wire bins margin} {
-    set boxes {}
-    foreach_shape $wire held_box
-    return $boxes
-  }
-
-  proc keep_out_held {block held touched} {
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {$dbu / 2}]
-    set reach [expr {5 * $dbu}]
-    set gates 0
-    set bins {}
-    dict for {name flag} $touched {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set box [[$iterm getInst] getBBox]
-        set xl [expr {[$box xMin] - $reach}]
-        set yl [expr {[$box yMin] - $reach}]
-        set xh [expr {[$box xMax] + $reach}]
-        set yh [expr {[$box yMax] + $reach}]
-        incr gates
-        for {set x [expr {$xl / 10000}]} {$x <= $xh / 10000} {incr x} {
-          for {set y [expr {$yl / 10000}]} {$y <= $yh / 10000} {incr y} {
-            dict lappend bins $x,$y [list $xl $yl $xh $yh]
-          }
-        }
-      }
-    }
-    set boxes {}
-    set nets 0
+  # the router then left met1 shorts against it (runs/signoff11). Held nets
+  # beside new diodes are released and routed again on their own guides.
+  proc release_beside {held beside} {
+    set kept {}
     foreach {net wire guides} $held {
-      set found [held_shapes $wire $bins $margin]
-      if {[llength $found]} {
-        lappend boxes {*}$found
-        incr nets
+      if {[dict exists $beside [$net getName]]} {
+        foreach swire [$net getSWires] {
+          odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        odb::dbWire_destroy $wire
+        set_guides $net $guides
+      } else {
+        lappend kept $net $wire $guides
       }
     }
-    return "$gates gates of routed nets, $nets held nets near them, [fill_keep_out $block $boxes {}]"
+    return $kept
   }
 
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set diodes [diode_count $block]
     set cells [record_cells $block]
-    puts "eco: antenna pass $pass, [keep_out_held $block $held $touched]"
     set locked [lock_cells_except $block {}]
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
     unlock_cells $locked
@@ -900,7 +835,9 @@ if {[dict size $touched]} {
       break
     }
     set beside [held_beside $block $cells $held $clock_network]
-    puts "eco: [dict size $beside] held nets beside the new diodes"
+    set held [release_beside $held $beside]
+    set touched [dict merge $touched $beside]
+    puts "eco: [dict size $beside] held nets beside the new diodes routed again"
     detailed_route -output_drc $markers -verbose 1
   }
   set violations [drt::detailed_route_num_drvs]
