@@ -803,29 +803,8 @@ if {[dict size $touched]} {
     return $count
   }
 
-  # A diode from these passes can also land under a held net's wire, and
-  # the router then left met1 shorts against it (runs/signoff11). Held nets
-  # beside new diodes are released and routed again on their own guides.
-  proc release_beside {held beside} {
-    set kept {}
-    foreach {net wire guides} $held {
-      if {[dict exists $beside [$net getName]]} {
-        foreach swire [$net getSWires] {
-          odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        odb::dbWire_destroy $wire
-        set_guides $net $guides
-      } else {
-        lappend kept $net $wire $guides
-      }
-    }
-    return $kept
-  }
-
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set diodes [diode_count $block]
-    set cells [record_cells $block]
     set locked [lock_cells_except $block {}]
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
     unlock_cells $locked
@@ -834,10 +813,6 @@ if {[dict size $touched]} {
     if {!$added} {
       break
     }
-    set beside [held_beside $block $cells $held $clock_network]
-    set held [release_beside $held $beside]
-    set touched [dict merge $touched $beside]
-    puts "eco: [dict size $beside] held nets beside the new diodes routed again"
     detailed_route -output_drc $markers -verbose 1
   }
   set violations [drt::detailed_route_num_drvs]
