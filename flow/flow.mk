@@ -219,12 +219,12 @@ $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 # ----------------------------------------------------------------------------
 route: $(FLOW_BUILD)/6_6_filled.odb
 
-$(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl flow/trunk_guides.tcl $(flow_timing_inputs) FORCE
+$(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
 	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
 $(FLOW_BUILD)/6_1_global.odb: $(flow_keys)/6_1_global.key
 	$(call flow_step,$(OPENROAD) flow/global_route.tcl,$(FLOW_BUILD)/5_1_clocked.odb)
 
-$(flow_keys)/6_2_routed.key: $(FLOW_BUILD)/6_1_global.odb flow/detail_route.tcl flow/clock_nets.tcl flow/trunk_guides.tcl FORCE
+$(flow_keys)/6_2_routed.key: $(FLOW_BUILD)/6_1_global.odb flow/detail_route.tcl flow/clock_nets.tcl FORCE
 	$(call flow_key,ROUTE_%)
 $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 	$(call flow_step,$(OPENROAD) flow/detail_route.tcl,$(FLOW_BUILD)/6_1_global.odb)

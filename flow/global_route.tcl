@@ -8,7 +8,6 @@ set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_nets.tcl
-source flow/trunk_guides.tcl
 
 set block [ord::get_db_block]
 set reports [file join $::env(FLOW_BUILD) reports]
@@ -84,10 +83,8 @@ report_tns
 # trunk that carries the rule while it routes the diodes in, so the rule is
 # taken off for the repair and given back after it
 set ruled [clock_rule_off $block]
-set trunk_guides [save_trunk_guides $block]
 repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 clock_rule_on $block $ruled
-restore_trunk_guides $block $trunk_guides
 check_placement -verbose
 global_connect
 report_design_area
