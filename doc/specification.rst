@@ -448,6 +448,12 @@ given before global routing so that the router reserves the tracks on met3
 and met4. cfg_clk has a small tree beside the register port, behind its own
 entry buffer.
 
+The ECO rounds after routing route no clock net again. While they place
+buffers and diodes, every free site within 0.5 um of a clock wire on li1 to
+met2 is held by a fixed fill cell. Antenna repair still routes each trunk
+that gets a diode again through the incremental global router, which
+leaves the clock layers aside (runs/cts05).
+
 The figures of the routed layout of runs/signoff08 (commit 899b2f6) are
 listed below, at ss_100C_1v60 on the extracted wires without derates
 (scripts/physical_figures.py), with the sign-off's clocks check and the

@@ -45,3 +45,8 @@ cts04,a diode at every clock trunk input from the signoff08 placement (clock net
 cts04,trunk diodes and every trunk held special during both antenna repairs (stopped at global routing on GRT-0232),,,,,,
 signoff09,make signoff from a clean checkout at 4aa17f2 with three ECO rounds in the chain (electrical passes; 4 shorts and 17 spacing errors from the rounds' routing; not kept in the chain),0.118,0.000,0.027,0,21,486270
 signoff10,make signoff at 76ed4de resumed in the signoff09 clone from the ECO rounds (held nets keep their pin patches; routing/drc/lvs and electrical pass; clocks fails on tt clock-pin slew),0.116,0.000,0.027,0,0,486298
+cts05,ECO round 1 on the signoff10 input with fixed fill cells over the clock wires (0 clock leaf nets routed again; 0 opens and violations),,,,,0,
+cts05,global and detailed route from the signoff10 clock tree with trunk guides kept through antenna repair (clock_routing 709 pieces; clock nets over 0.40 ns: 3),,,,0,0,
+cts05,clkbuf_16 clone limit 0.10 pF with trunk guides from the signoff10 placement (clock nets over 0.40 ns: 5; not in the flow),0.035,0.000,0.012,0,0,
+signoff11,make signoff from a clean checkout at 59e9ad9 to fe5774c (round 1 stopped on 6 shorts and then on DRT-0218; with fill cells beside held wires the rounds ran but the run was stopped in round 3; flow reports after round 2),-0.948,-6.265,0.021,0,0,
+signoff12,make signoff resumed in the signoff11 clone at the first ECO round at 42d005e and c025a10 (held nets beside diodes after routing released and routed globally again; router stopped on DRT-0218 both times),,,,,,
