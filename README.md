@@ -9,65 +9,66 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block, signal wires on met1 to met4 (runs/signoff10 layout, commit 76ed4de)](runs/figures/final_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff13 layout, commit 314f692)](runs/figures/final_routed.png)
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran from a clean checkout
-through every stage, three ECO rounds after detailed routing, the hand-off
-views, the full sign-off in both modes at every corner and the project's
-own checks (runs/signoff10, commit 76ed4de; runs/signoff.csv is recorded
-from it, and handoff/ holds its views). The run began at commit 4aa17f2
-(runs/signoff09), whose ECO routing left shorts, and went on from the ECO
-rounds at 76ed4de; its stages up to detailed routing are byte for byte
-those of runs/signoff08.
+The design is **not signed off**. The last `make signoff` (runs/signoff13,
+commit 314f692, whose flow is that of bf4f06c) went on in a clone of the
+runs/signoff10 build from the first ECO round, since every stage before it
+has the same inputs. It ran three ECO rounds, the hand-off views, the full
+sign-off in both modes at every corner and the project's own checks;
+runs/signoff.csv is recorded from it, and handoff/ holds its views.
 
-The sign-off ended SIGNOFF FAIL with 27 checks passed. Setup and hold pass
-at every corner in both modes, and so do port skew, every transition and
-capacitance item (electrical failed only on its pending row, which had
-nothing left under it and is gone), equivalence, antenna, parasitics,
-routing, DRC, LVS, gate-level simulation and IR. rebuilt failed on the
-hand-off views of the earlier layout, which are now replaced. The one open
-sign-off check is clocks: 9 register clock pins are at up to 168 ps at tt
-against 150 ps, on a leaf net that the first ECO round routed again. Two of
+The sign-off ended SIGNOFF FAIL with 28 checks passed, electrical open and
+rebuilt failed. rebuilt failed only on the hand-off views of the earlier
+layout, which are now replaced. Setup and hold pass at every corner in
+both modes, and so do port skew, the clocks check (clock-pin slew at tt
+139 ps, since the ECO rounds now route no clock net again), equivalence,
+antenna, parasitics, routing, DRC, LVS, gate-level simulation and IR.
+electrical is open on 4 pins over 0.75 ns at ss and one SRAM read pin
+0.26 fF over its capacitance limit, which the third ECO round left. Two of
 the project's own checks fail, clock_routing and clock_transition. Each
 miss stands in signoff/pending.
 
-The table gives the targets against runs/signoff10 (commit 76ed4de), with
-runs/signoff08 (commit 899b2f6, the layout of release 1.0) beside it.
+The table gives the targets against runs/signoff13 (commit 314f692), with
+runs/signoff10 (commit 76ed4de) beside it.
 
-| Target | Limit | runs/signoff10 | runs/signoff08 |
+| Target | Limit | runs/signoff13 | runs/signoff10 |
 |---|---|---|---|
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
-| Line and branch coverage | 90% each | pass | 99.59%, 99.26% |
-| Mutants, all modules / control | 85% / 70% | pass | 90% / 85% |
+| Line and branch coverage | 90% each | pass | pass |
+| Mutants, all modules / control | 85% / 70% | pass | pass |
 | Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
 | Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.116 ns | +0.102 ns |
-| Hold at ss / tt / ff | 0 ns | +0.250 / +0.089 / +0.027 ns | +0.251 / +0.089 / +0.028 ns |
-| Port skew (with macros) | 0.5 ns | 0.466 ns | 0.459 ns |
-| Clock-pin transition at tt | 150 ps | **168 ps, 9 pins over** | 137 ps |
-| Max transition, data nets | 0.75 ns | pass at every corner | **261 pins over at ss** (worst 2.398 ns) |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **18 pins on 3 nets over at ss** (worst 0.573 ns) | **14 pins on 3 nets** (worst 0.548 ns) |
-| Capacitance | Liberty | pass at every corner | **7 pins over at ss** |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.110 ns | +0.116 ns |
+| Hold at ss / tt / ff | 0 ns | +0.246 / +0.087 / +0.024 ns | +0.250 / +0.089 / +0.027 ns |
+| Port skew (with macros) | 0.5 ns | 0.467 ns | 0.466 ns |
+| Clock-pin transition at tt | 150 ps | 139 ps | **168 ps, 9 pins over** |
+| Max transition, data nets | 0.75 ns | **4 pins over at ss** (worst 0.922 ns) | pass at every corner |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **18 pins on 3 nets over at ss** (worst 0.593 ns) | **18 pins on 3 nets** (worst 0.573 ns) |
+| Capacitance | Liberty | **1 pin over at ss** (27.82 fF against 27.56 fF) | pass at every corner |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
-| Power on the bench workload | | 133.6 mW | 133.4 mW |
+| Power on the bench workload | | 133.6 mW | 133.6 mW |
 | Starting utilization | 45% | 44.71% | 44.71% |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
 | Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | **fails: 888 pieces and vias** | **fails: 888** |
-| core_clk insertion delay at ss (plan) | about 3 ns | 4.03 to 5.00 ns, mean 4.50 ns | 4.05 to 5.00 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.653 ns worst | 0.654 ns |
+| core_clk insertion delay at ss (plan) | about 3 ns | 4.035 to 5.006 ns, mean 4.501 ns | 4.03 to 5.00 ns, mean 4.50 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.652 ns worst | 0.653 ns |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.644 ns; 7.26 ns against 23.2 ns) | **fails: 2 pins over** (0.790 ns) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.644 ns; 7.23 ns against 23.2 ns) | pass (0.644 ns; 7.26 ns against 23.2 ns) |
 | Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass | pass |
 
-Coverage and mutant percentages of runs/signoff10 are in its sign-off
-report, which passed both checks; the table does not repeat them.
-runs/excerpts/signoff10.txt holds the sign-off verdict lines, the own
-checks' summaries and the flow's reports after each ECO round. The figures
-of earlier layouts are in runs/signoff03 to runs/signoff09.
+Coverage and mutant percentages are in the sign-off report, which passed
+both checks; the table does not repeat them. runs/excerpts/signoff13.txt
+holds the sign-off verdict lines, the own checks' summaries and the flow's
+reports after each ECO round. The figures of earlier layouts are in
+runs/signoff03 to runs/signoff10. Trials that kept the clock trunks on
+met3 and met4 through antenna repair (709 pieces instead of 888) could not
+yet be routed through the ECO rounds cleanly and are not in the flow
+(runs/cts05).
 
 ## Release 1.0
 
@@ -95,9 +96,10 @@ views. Still open, each with its row in signoff/pending:
 - scan enable: 2 pins over 0.75 ns at ss (scripts/scan_enable.py,
   0.790 ns).
 
-Later commits add the three ECO rounds to the chain (runs/signoff10). They
-close the electrical and scan-enable misses of the release and open the
-tt clock-pin slew; no release has been made from them yet.
+Later commits add the three ECO rounds to the chain (runs/signoff10) and
+keep the clock nets out of them (runs/signoff13). They close the
+scan-enable miss and the clocks check, and leave 4 transition pins and one
+capacitance pin of electrical open; no release has been made from them yet.
 
 ## RTL freeze
 
@@ -119,23 +121,29 @@ south and north ones.
 
 ## Known misses
 
-- Clock-pin slew at tt: 9 register clock pins at up to 168 ps against
-  150 ps, on a clock leaf net that the first ECO round routed again beside
-  its new buffers (515 um before, 708 um after). The rounds route again
-  every net with a low-layer shape beside a new cell, clock leaf nets
-  included (runs/signoff10).
+- Electrical: 4 pins over 0.75 ns at ss (worst 0.922 ns) and the cstate1
+  dout1[26] pin at 27.82 fF against 27.56 fF. With the clock keep-out the
+  ECO buffers take other sites, and three rounds leave 4 of the 261
+  transition misses of detailed routing (runs/signoff13).
 - Clock nets: three nets of the snapshot datapath clock are over 0.40 ns
-  at ss (worst 0.573 ns). The worst was moved to met1 and met2 by the
+  at ss (worst 0.593 ns). The worst was moved to met1 and met2 by the
   antenna repair after routing, and the other two are clones of 1.7 to
   2.0 mm (runs/cts04). The antenna repairs route 36 trunks again on signal
-  layers, which also gives a third of the trunk pieces off met3 and met4;
-  three attempts on the trunk layers have missed.
-- Clock tree against the plan: insertion delay 4.03 to 5.00 ns at ss
-  against about 3 ns, and 0.653 ns of skew between registers that exchange
+  layers, which also gives a third of the trunk pieces off met3 and met4.
+  Trunk guides given back after each repair fixed most of that in a trial
+  (runs/cts05), but its layout could not yet be routed through the ECO
+  rounds cleanly.
+- Clock tree against the plan: insertion delay 4.035 to 5.006 ns at ss
+  against about 3 ns, and 0.652 ns of skew between registers that exchange
   data against 0.3 ns. Neither has a limit of its own.
 - The ECO rounds check their own routing for opens, router violations and
   antennas, but the router reports no violation against a held net, so a
-  short against one is found only by the sign-off (runs/signoff09).
+  short against one is found only by the sign-off (runs/signoff09). The
+  diodes of the antenna passes after routing can land beside a held net;
+  on the layout of runs/signoff11 that left six met1 shorts, which the
+  round's own check did catch (runs/cts05).
+- The routing stage's antenna loop takes the running count that
+  repair_antennas returns for a flag, so it always runs all three passes.
 - Six mutants survive; runs/function02 gives the reasoning for each.
 
 ## Size
@@ -143,8 +151,8 @@ south and north ones.
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff10 holds
-41,245 standard cells of 486,298 um2, antenna diodes and 289 ECO buffers
+36,000, so LANES stays 16. The layout of runs/signoff13 holds
+486,558 um2 of standard cells, antenna diodes and 284 ECO buffers
 included, besides the taps and the fill, at 48.6% of the core.
 
 ## Using it
@@ -167,7 +175,7 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, the builder's register and gate trees, macro clock pins on their read registers' leaves, the builder's top replaced by an entry chain, root, branches and gate drivers placed by script, heavy tree nets shared among cloned drivers, gated branches balanced with delay cells, repair of setup and hold against the tree, trunk rule |
-| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, three ECO rounds, fill |
+| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, three ECO rounds (clock wires kept out), fill |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
 | `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12, runs/signoff10) |
 | `make eco-reports` | the same reports on the result of the last ECO round |
