@@ -65,10 +65,12 @@ print(f"eco_paths: {len(selected)} nets over a limit in {len(reports)} reports")
 # Placement geometry
 # ----------------------------------------------------------------------------
 macro_boxes = []
+macro_bodies = []
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         box = inst.getBBox()
         macro_boxes.append((box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo))
+        macro_bodies.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 rows = []
 for row in block.getRows():
@@ -82,6 +84,10 @@ def in_macro(x, y):
         if xl <= x <= xh and yl <= y <= yh:
             return (xl, yl, xh, yh)
     return None
+
+
+def on_macro_body(x, y):
+    return any(xl <= x <= xh and yl <= y <= yh for xl, yl, xh, yh in macro_bodies)
 
 
 # A point on a macro is moved to the nearest outside edge of its halo
@@ -257,7 +263,10 @@ for name, net in sorted(selected.items()):
                 heapq.heappush(queue, (length + step, other))
 
     # From the leaves up, a buffer stands where the unbuffered wire below a
-    # node, or the region that it joins, would pass the span or the load count
+    # node, or the region that it joins, would pass the span or the load count.
+    # A node in a halo takes its buffer at the halo's edge, since the router
+    # runs wires along the halo between two macros for hundreds of microns
+    # (about 600 um of met1 beside cstate0 in runs/signoff13).
     wire_below = {node: 0 for node in order}
     pins_below = {node: list(at_node.get(node, [])) for node in order}
     buffers = []
@@ -268,7 +277,7 @@ for name, net in sorted(selected.items()):
         step = edges[node][above]
         joined_wire = wire_below[above] + step + wire_below[node]
         joined_pins = len(pins_below[above]) + len(pins_below[node])
-        if pins_below[node] and in_macro(*node) is None \
+        if pins_below[node] and not on_macro_body(*node) \
                 and (joined_wire > span or joined_pins > max_loads):
             buffers.append((node, pins_below[node]))
             pins_below[above].append(("buffer", len(buffers) - 1))

@@ -217,7 +217,7 @@ $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
-route: $(FLOW_BUILD)/6_6_filled.odb
+route: $(FLOW_BUILD)/6_7_filled.odb
 
 $(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_1_clocked.odb flow/global_route.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
 	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
@@ -237,7 +237,7 @@ $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 # that the extracted reports of the stage before show over a transition or
 # capacitance limit along their own routes (flow/eco_paths.py), then
 # legalizes the new buffers and routes only the touched nets (flow/eco.tcl).
-# Fill reads the result of the third round.
+# Fill reads the result of the fourth round.
 flow_corners := slow typical fast
 
 define flow_extracted
@@ -248,7 +248,7 @@ $(FLOW_BUILD)/extract/$(1)_%.spef: $(flow_keys)/$(1)_extract.key
 
 $(flow_keys)/$(1)_report.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corners),$(FLOW_BUILD)/extract/$(1)_$(corner).spef) \
   flow/report_extracted.tcl $(flow_timing_inputs) FORCE
-	$$(call flow_key,ECO_LIB_% ECO_PATH_SLEW)
+	$$(call flow_key,ECO_LIB_% ECO_PATH_SLEW ECO_PATH_CAP_SHARE)
 $(flow_reports)/$(1)_func_%.rpt: $(flow_keys)/$(1)_report.key
 	$$(call flow_step,FLOW_CORNER=$$* FLOW_MODE=func FLOW_STAGE=$(1) FLOW_SPEF=$(FLOW_BUILD)/extract/$(1)_$$*.spef \
 	  $(OPENROAD) flow/report_extracted.tcl,$(FLOW_BUILD)/$(1).odb,$(1)_report_$$*)
@@ -257,18 +257,20 @@ $(eval $(call flow_extracted,6_2_routed))
 $(eval $(call flow_extracted,6_3_eco))
 $(eval $(call flow_extracted,6_4_eco))
 $(eval $(call flow_extracted,6_5_eco))
+$(eval $(call flow_extracted,6_6_eco))
 
-eco: $(FLOW_BUILD)/6_5_eco.odb
+eco: $(FLOW_BUILD)/6_6_eco.odb
 
 route-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_2_routed_func_$(corner).rpt)
-eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_5_eco_func_$(corner).rpt)
+eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_6_eco_func_$(corner).rpt)
 
 # One ECO round: the paths of the nets over a limit in the reports of the
 # stage before it, then the routing of the touched nets. A round routes
 # the nets beside its new cells again, and some of them come out longer, so
 # each later round takes the nets that the one before pushed over.
 flow_path_reports = $(foreach corner,$(flow_corners),$(foreach check,max_slew max_capacitance,\
-  $(flow_reports)/$(1)_func_$(corner)_$(check).rpt)) $(flow_reports)/$(1)_func_slow_near_slew.rpt
+  $(flow_reports)/$(1)_func_$(corner)_$(check).rpt)) \
+  $(foreach check,near_slew near_capacitance,$(flow_reports)/$(1)_func_slow_$(check).rpt)
 
 define flow_eco_round
 $(flow_keys)/$(2)_paths.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corners),$(flow_reports)/$(1)_func_$(corner).rpt) \
@@ -286,11 +288,12 @@ endef
 $(eval $(call flow_eco_round,6_2_routed,6_3))
 $(eval $(call flow_eco_round,6_3_eco,6_4))
 $(eval $(call flow_eco_round,6_4_eco,6_5))
+$(eval $(call flow_eco_round,6_5_eco,6_6))
 
-$(flow_keys)/6_6_filled.key: $(FLOW_BUILD)/6_5_eco.odb flow/fill.tcl FORCE
+$(flow_keys)/6_7_filled.key: $(FLOW_BUILD)/6_6_eco.odb flow/fill.tcl FORCE
 	$(call flow_key,FILL_%)
-$(FLOW_BUILD)/6_6_filled.odb: $(flow_keys)/6_6_filled.key
-	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_5_eco.odb)
+$(FLOW_BUILD)/6_7_filled.odb: $(flow_keys)/6_7_filled.key
+	$(call flow_step,$(OPENROAD) flow/fill.tcl,$(FLOW_BUILD)/6_6_eco.odb)
 
 # ----------------------------------------------------------------------------
 # Final views
@@ -299,10 +302,10 @@ flow_final := $(FLOW_BUILD)/final/$(FLOW_DESIGN)
 
 final: $(flow_final).odb $(flow_final).gds
 
-$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_6_filled.odb flow/finish.tcl FORCE
+$(flow_keys)/7_1_final.key: $(FLOW_BUILD)/6_7_filled.odb flow/finish.tcl FORCE
 	$(call flow_key,NONE)
 $(flow_final).odb: $(flow_keys)/7_1_final.key
-	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_6_filled.odb,7_1_final)
+	$(call flow_step,$(OPENROAD) flow/finish.tcl,$(FLOW_BUILD)/6_7_filled.odb,7_1_final)
 
 $(flow_keys)/7_2_gds.key: $(flow_final).odb flow/stream_gds.py $(KIT_LAYER_TECH) $(KIT_CELL_GDS) $(KIT_SRAM_GDS) FORCE
 	$(call flow_key,NONE)

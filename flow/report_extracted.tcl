@@ -59,28 +59,62 @@ set hold_wns   [figure "hold WNS" [expr {1e9 * [sta::worst_slack_cmd min]}]]
 set hold_tns   [figure "hold TNS" [expr {1e9 * [sta::total_negative_slack_cmd min]}]]
 set hold_ends  [figure "hold endpoints" [sta::endpoint_violation_count min]]
 set slew_pins  [figure "slew pins" [sta::max_slew_violation_count]]
-set cap_pins   [figure "capacitance pins" [sta::max_capacitance_violation_count]]
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 4 > ${prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 4 > ${prefix}_hold.rpt
 
-# The violator lists must hold exactly as many pins as the counts above,
-# which also proves that the reports were written and read
-foreach {kind count} [list max_slew $slew_pins max_capacitance $cap_pins] {
-  set file ${prefix}_$kind.rpt
-  report_check_types -$kind -violators -max_count 1000000 -no_line_splits -digits 4 > $file
-  set stream [open $file]
-  set listed [regexp -all -line {\(VIOLATED\)$} [read $stream]]
-  close $stream
-  if {$listed != $count} {
-    error "report: $file lists $listed pins, the timer counts $count"
-  }
+# The violator list must hold exactly as many pins as the count above,
+# which also proves that the report was written and read
+set file ${prefix}_max_slew.rpt
+report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 4 > $file
+set stream [open $file]
+set listed [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+close $stream
+if {$listed != $slew_pins} {
+  error "report: $file lists $listed pins, the timer counts $slew_pins"
 }
 
-# The ECO rounds also buffer the nets within a margin of the transition
-# limit, since a round that routes nets again can push its neighbours over
+# Capacitance is read from the list of every driver pin. The violator list
+# and count of this timer left out an SRAM read pin at 27.82 fF against its
+# 27.56 fF, which the full list and the sign-off show over (runs/signoff13).
+set file ${prefix}_max_capacitance.rpt
+report_check_types -max_capacitance -max_count 1000000 -no_line_splits -digits 5 > $file
+set cap_pins 0
+set cap_listed 0
+set near_lines {}
+set stream [open $file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(max capacitance|Pin\s+Limit\s+Cap\s+Slack|-+|\s*)$} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((MET|VIOLATED)\)$} $line -> pin limit cap slack verdict]} {
+    error "report: cannot read the line '$line' of $file"
+  }
+  incr cap_listed
+  if {$verdict eq "VIOLATED"} {
+    incr cap_pins
+  }
+  set near_limit [expr {$::env(ECO_PATH_CAP_SHARE) * $limit}]
+  if {$cap > $near_limit} {
+    lappend near_lines [format "%-40s %10.5f %10.5f %10.5f (VIOLATED)" $pin $near_limit $cap [expr {$near_limit - $cap}]]
+  }
+}
+close $stream
+if {$cap_listed == 0} {
+  error "report: $file lists no pins"
+}
+
+# The near lists give the ECO rounds the nets within a margin of a limit,
+# since a round that routes nets again can push its neighbours over
+set near [open ${prefix}_near_capacitance.rpt w]
+puts $near "max capacitance over [expr {100 * $::env(ECO_PATH_CAP_SHARE)}]% of the limit\n"
+foreach line $near_lines {
+  puts $near $line
+}
+close $near
+
 set_max_transition $::env(ECO_PATH_SLEW) [current_design]
 report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 4 > ${prefix}_near_slew.rpt
 

@@ -210,11 +210,13 @@ ECO_VIA_OHMS         := mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 ECO_LIB_TYPICAL      := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Nets over a transition or capacitance limit in the extracted reports, or
-# over 0.65 ns at ss, are buffered along their own routes: a buf_8 wherever
-# the wire below a point would pass 600 um or 12 pins, and one at the driver
-# unless that is a buffer of strength 8 or more, so that an SRAM read port
-# drives a buffer at its pin alone.
+# over 0.65 ns or 95% of their capacitance limit at ss, are buffered along
+# their own routes: a buf_8 wherever the wire below a point would pass
+# 600 um or 12 pins, and one at the driver unless that is a buffer of
+# strength 8 or more, so that an SRAM read port drives a buffer at its pin
+# alone.
 ECO_PATH_SLEW        := 0.65
+ECO_PATH_CAP_SHARE   := 0.95
 ECO_PATH_BUFFER      := sky130_fd_sc_hd__buf_8
 ECO_PATH_LENGTH      := 600
 ECO_PATH_LOADS       := 12
