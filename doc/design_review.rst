@@ -176,7 +176,7 @@ constraints, flow, run records and documents gave rows L1 to L6 below.
        capacitance misses of the sign-off.
      - critical
      - After detailed routing the flow times on parasitics extracted with
-       the sign-off's rules, one corner a session, and three ECO rounds
+       the sign-off's rules, one corner a session, and four ECO rounds
        buffer every net over its limit along its routed path and route
        again only the nets that they touched.
      - correlation table of runs/route07; ECO rounds (runs/route12); slack
@@ -233,8 +233,9 @@ constraints, flow, run records and documents gave rows L1 to L6 below.
 =============================
 
 The state of each covering test or run is listed below. The full sign-off
-figures come from runs/signoff13 (commit 314f692), which went on from the
-runs/signoff10 build at the ECO rounds, and from runs/signoff08 where so
+figures come from runs/signoff14 (commit a3c31a4, layout of 960542a),
+which went on from the runs/signoff13 build at the reports of detailed
+routing and ended in SIGNOFF PASS, and from runs/signoff08 where so
 marked.
 
 === =======================================================================
@@ -255,10 +256,10 @@ R6  bench runs reset_core, reset_cfg and reset_both pass, also in gatesim;
     the port unit bench sweeps 80 start offsets for each reset
 R7  sdc check of the full sign-off passes in both modes, 23 of 23
     (runs/signoff08)
-R8  electrical check of the full sign-off: every dout pin passes but
-    cstate1 dout1[26] at 27.82 fF against 27.56 fF (pending row); the ECO
-    rounds put a buffer at each cstate1 read port whose route detoured
-    (up to 71.0 fF in runs/signoff08) (runs/signoff13)
+R8  electrical check of the full sign-off passes on every dout pin; the
+    ECO rounds put a buffer at each read port whose route detoured or whose
+    load is over 95% of its limit (up to 71.0 fF in runs/signoff08, cstate1
+    dout1[26] at 27.82 fF in runs/signoff13) (runs/signoff14)
 R9  grid and macros checks of the full sign-off pass, 7 of 7 and 11 of 11
     (runs/signoff08)
 R10 density by region recorded at the trial placement (runs/)
@@ -271,30 +272,32 @@ S3  clocks check of the full sign-off passes: port skew 0.459 ns within
     in both modes (runs/signoff08)
 S4  bench reset runs at 320 ns pass; the port unit bench shows repeated
     reads at 120 ns and none from 140 ns
-L1  the flow's extracted view agrees with the sign-off's (runs/route07);
-    make signoff builds those reports; three ECO rounds buffer each net over
-    its limit along its routed path and route again only the touched nets,
-    holding the others with their pin patches and keeping every clock net
-    as routed; electrical is open on 4 transition pins and 1 capacitance
-    pin that the third round left (runs/route12, runs/signoff13,
-    signoff/pending); the rounds' own checks missed shorts against held
-    nets once (runs/signoff09)
+L1  the flow's extracted view agrees with the sign-off's (runs/route07),
+    with capacitance read from the full pin list since the timer's
+    violator list left out one SRAM pin (runs/signoff14); make signoff
+    builds those reports; four ECO rounds buffer each net over its limit
+    along its routed path and route again only the touched nets, holding
+    the others with their pin patches and keeping every clock net as
+    routed; the electrical check passes at every corner in both modes
+    (runs/route12, runs/signoff14); the rounds' own checks missed shorts
+    against held nets once (runs/signoff09)
 L2  scripts/clock_transition.py fails: 18 of 8,753 clock pins on 3 nets
-    over 0.40 ns at ss, worst 0.593 ns (runs/signoff13, signoff/pending);
-    causes and trials in runs/cts04 and runs/cts05
+    over 0.40 ns at ss, worst 0.583 ns (runs/signoff14, signoff/pending);
+    causes and trials in runs/cts04, runs/cts05 and runs/cts06
 L3  hold passes at every corner before any hold buffer; port skew passes
-    (0.467 ns); the clocks check passes in both modes at every corner, the
-    tt clock-pin slew at 139 ps (runs/signoff13); the builder's top is
+    (0.460 ns); the clocks check passes in both modes at every corner, the
+    tt clock-pin slew at 139 ps (runs/signoff14); the builder's top is
     replaced by a root at the lane centre with branches placed by script
     (runs/cts03); scripts/clock_routing.py fails on 888 pieces and vias off
     met3 and met4, a third of them on trunks that the antenna repairs route
     again; trunk guides brought that to 709 in a trial that is not in the
     flow (runs/cts04, runs/cts05, signoff/pending)
-L4  the LEF abstract check and the Liberty check pass on the runs/signoff13
-    views; every hand-off SDC is read by a bare sta without error
-L5  specification section 12 gives the runs/signoff13 figures and names
+L4  the LEF abstract check and the Liberty check pass on the runs/signoff14
+    views, and the sign-off's rebuilt check on the committed ones; every
+    hand-off SDC is read by a bare sta without error
+L5  specification section 12 gives the runs/signoff14 figures and names
     each miss; its tree table by level is that of runs/signoff08, whose
     tree routing the later rounds keep
-L6  scripts/scan_enable.py passes: 7,009 pins, worst 0.644 ns, delay
-    7.23 ns against 23.2 ns (runs/signoff13)
+L6  scripts/scan_enable.py passes: 7,009 pins, worst 0.645 ns, delay
+    7.27 ns against 23.2 ns (runs/signoff14)
 === =======================================================================

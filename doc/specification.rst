@@ -454,24 +454,26 @@ met2 is held by a fixed fill cell. Antenna repair still routes each trunk
 that gets a diode again through the incremental global router, which
 leaves the clock layers aside (runs/cts05).
 
-The figures of the routed layout of runs/signoff13 (commit 314f692) are
+The figures of the routed layout of runs/signoff14 (layout of commit
+960542a, sign-off at a3c31a4) are
 listed below, at ss_100C_1v60 on the extracted wires without derates
 (scripts/physical_figures.py), with the sign-off's clocks check and the
 project's clock scripts.
 
 ================================================  ================================  ==========
-Figure                                            runs/signoff13                    Plan
+Figure                                            runs/signoff14                    Plan
 ================================================  ================================  ==========
-core_clk insertion delay, registers               4.04 to 5.01 ns, mean 4.50 ns     about 3 ns
-core_clk insertion delay, macro clock pins        4.47 to 4.78 ns                   balanced
-Worst skew, registers that exchange data          0.652 ns                          0.3 ns
-Port registers against their mean (clocks check)  0.467 ns, pass                    0.5 ns
+core_clk insertion delay, registers               4.04 to 5.00 ns, mean 4.51 ns     about 3 ns
+core_clk insertion delay, macro clock pins        4.48 to 4.74 ns                   balanced
+Worst skew, registers that exchange data          0.645 ns                          0.3 ns
+Port registers against their mean (clocks check)  0.460 ns, pass                    0.5 ns
 Clock-pin transition at tt (clocks check)         139 ps, pass                      150 ps
 Clock-net transition at ss (clock_transition.py)  18 of 8,753 pins over             0.40 ns
 Trunk wire off met3 and met4 (clock_routing.py)   888 pieces and vias               none
 ================================================  ================================  ==========
 
-The core_clk tree of runs/signoff08, whose clock routing runs/signoff13 keeps, is listed below by level, as
+The core_clk tree of runs/signoff08, whose clock routing runs/signoff14
+keeps, is listed below by level, as
 scripts/clock_tree_report.py prints it from the routed database: the cells
 N stages from the pin, their nets, the register and macro clock pins on
 those nets, the routed wire by layer and the rising arrival at ss on the

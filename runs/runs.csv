@@ -51,3 +51,6 @@ cts05,clkbuf_16 clone limit 0.10 pF with trunk guides from the signoff10 placeme
 signoff11,make signoff from a clean checkout at 59e9ad9 to fe5774c (round 1 stopped on 6 shorts and then on DRT-0218; with fill cells beside held wires the rounds ran but the run was stopped in round 3; flow reports after round 2),-0.948,-6.265,0.021,0,0,
 signoff12,make signoff resumed in the signoff11 clone at the first ECO round at 42d005e and c025a10 (held nets beside diodes after routing released and routed globally again; router stopped on DRT-0218 both times),,,,,,
 signoff13,make signoff at 314f692 (flow bf4f06c) resumed in a clone of the signoff10 build at the ECO rounds (clock keep-out; clocks passes; electrical open on 4 slew pins and 1 cap pin; rebuilt fails on the old views),0.110,0.000,0.024,0,0,486558
+cts06,clone shares cut along the axis of smaller shares from the signoff13 placement (trial ck9; stopped in global routing; largest clone net 1660 um half perimeter; not in the flow),,,,,,
+cts06,obstruction-aware tree builder with a buffer every 500 um from the signoff13 placement (trial ck10; 6_2_routed; clock nets over 0.40 ns: 6 at 0.906 ns; not in the flow),,,,,0,
+signoff14,make signoff at 960542a then a3c31a4 resumed in a clone of the signoff13 build at the reports of detailed routing (four ECO rounds; SIGNOFF PASS; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663

@@ -1,16 +1,16 @@
 name,figure,value
 addax_ldpc,bench_frame_cycles,10924
 addax_ldpc,bench_iteration_cycles,517
-addax_ldpc,cell_area_um2,486558
+addax_ldpc,cell_area_um2,486663
 addax_ldpc,core_area_um2,6.20704e+06
 addax_ldpc,die_area_um2,6.40418e+06
 addax_ldpc,excepted_endpoints,3604
 addax_ldpc,exceptions,16
-addax_ldpc,hold_slack_ns,0.024417
+addax_ldpc,hold_slack_ns,0.026875
 addax_ldpc,max_delays_ns,13.333
 addax_ldpc,period_ns,13.333
-addax_ldpc,power_mw,133.584
-addax_ldpc,setup_slack_ns,0.110045
+addax_ldpc,power_mw,133.588
+addax_ldpc,setup_slack_ns,0.119245
 addax_ldpc,synth_cells,31836
 addax_ldpc,timed_endpoints,31605
-addax_ldpc,wire_length_um,2.86888e+06
+addax_ldpc,wire_length_um,2.87087e+06

@@ -9,74 +9,73 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block, signal wires on met1 to met4 (runs/signoff13 layout, commit 314f692)](runs/figures/final_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff14 layout, commit 960542a)](runs/figures/final_routed.png)
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` (runs/signoff13,
-commit 314f692, whose flow is that of bf4f06c) went on in a clone of the
-runs/signoff10 build from the first ECO round, since every stage before it
-has the same inputs. It ran three ECO rounds, the hand-off views, the full
-sign-off in both modes at every corner and the project's own checks;
-runs/signoff.csv is recorded from it, and handoff/ holds its views.
+The sign-off command passes: `make signoff` at commit a3c31a4 (runs/signoff14)
+ended in SIGNOFF PASS with 30 checks passed, in both modes at every corner.
+The design is still **not signed off**, because two of the project's own
+checks fail: clock_routing (888 clock trunk pieces and vias off met3 and
+met4) and clock_transition (18 clock pins on 3 snapshot clock nets over
+0.40 ns at ss). Each stands in signoff/pending with its figure and the
+attempts that missed it.
 
-The sign-off ended SIGNOFF FAIL with 28 checks passed, electrical open and
-rebuilt failed. rebuilt failed only on the hand-off views of the earlier
-layout, which are now replaced. Setup and hold pass at every corner in
-both modes, and so do port skew, the clocks check (clock-pin slew at tt
-139 ps, since the ECO rounds now route no clock net again), equivalence,
-antenna, parasitics, routing, DRC, LVS, gate-level simulation and IR.
-electrical is open on 4 pins over 0.75 ns at ss and one SRAM read pin
-0.26 fF over its capacitance limit, which the third ECO round left. Two of
-the project's own checks fail, clock_routing and clock_transition. Each
-miss stands in signoff/pending.
+runs/signoff14 went on in a clone of the runs/signoff13 build from the
+reports of detailed routing, since every stage before them has the same
+inputs. It ran four ECO rounds, the hand-off views, the full sign-off and
+the project's own checks. Its layout is that of commit 960542a; commit
+a3c31a4 adds that layout's hand-off models and drops the electrical row,
+and the sign-off ran again on the same build at a3c31a4 with no flow stage
+repeated. runs/signoff.csv is recorded from that run, and handoff/ holds
+its views.
 
-The table gives the targets against runs/signoff13 (commit 314f692), with
-runs/signoff10 (commit 76ed4de) beside it.
+The table gives the targets against runs/signoff14 (commit a3c31a4, layout
+of 960542a), with runs/signoff13 (commit 314f692) beside it.
 
-| Target | Limit | runs/signoff13 | runs/signoff10 |
+| Target | Limit | runs/signoff14 | runs/signoff13 |
 |---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | FAIL (electrical, rebuilt) |
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
-| Line and branch coverage | 90% each | pass | pass |
-| Mutants, all modules / control | 85% / 70% | pass | pass |
+| Line and branch coverage | 90% each | 99.6% / 99.3% | pass |
+| Mutants, all modules / control | 85% / 70% | 90% / 85% | pass |
 | Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
 | Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.110 ns | +0.116 ns |
-| Hold at ss / tt / ff | 0 ns | +0.246 / +0.087 / +0.024 ns | +0.250 / +0.089 / +0.027 ns |
-| Port skew (with macros) | 0.5 ns | 0.467 ns | 0.466 ns |
-| Clock-pin transition at tt | 150 ps | 139 ps | **168 ps, 9 pins over** |
-| Max transition, data nets | 0.75 ns | **4 pins over at ss** (worst 0.922 ns) | pass at every corner |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **18 pins on 3 nets over at ss** (worst 0.593 ns) | **18 pins on 3 nets** (worst 0.573 ns) |
-| Capacitance | Liberty | **1 pin over at ss** (27.82 fF against 27.56 fF) | pass at every corner |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.119 ns | +0.110 ns |
+| Hold at ss / tt / ff | 0 ns | +0.248 / +0.088 / +0.027 ns | +0.246 / +0.087 / +0.024 ns |
+| Port skew (with macros) | 0.5 ns | 0.460 ns | 0.467 ns |
+| Clock-pin transition at tt | 150 ps | 139 ps | 139 ps |
+| Max transition, data nets | 0.75 ns | pass at every corner | **4 pins over at ss** (worst 0.922 ns) |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **18 pins on 3 nets over at ss** (worst 0.583 ns) | **18 pins on 3 nets** (worst 0.593 ns) |
+| Capacitance | Liberty | pass at every corner | **1 pin over at ss** (27.82 fF against 27.56 fF) |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
 | Power on the bench workload | | 133.6 mW | 133.6 mW |
 | Starting utilization | 45% | 44.71% | 44.71% |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
 | Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | **fails: 888 pieces and vias** | **fails: 888** |
-| core_clk insertion delay at ss (plan) | about 3 ns | 4.035 to 5.006 ns, mean 4.501 ns | 4.03 to 5.00 ns, mean 4.50 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.652 ns worst | 0.653 ns |
+| core_clk insertion delay at ss (plan) | about 3 ns | 4.042 to 5.000 ns, mean 4.506 ns | 4.035 to 5.006 ns, mean 4.501 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.645 ns worst | 0.652 ns |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.644 ns; 7.23 ns against 23.2 ns) | pass (0.644 ns; 7.26 ns against 23.2 ns) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.645 ns; 7.27 ns against 23.2 ns) | pass (0.644 ns; 7.23 ns against 23.2 ns) |
 | Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass | pass |
 
-Coverage and mutant percentages are in the sign-off report, which passed
-both checks; the table does not repeat them. runs/excerpts/signoff13.txt
-holds the sign-off verdict lines, the own checks' summaries and the flow's
-reports after each ECO round. The figures of earlier layouts are in
-runs/signoff03 to runs/signoff10. Trials that kept the clock trunks on
-met3 and met4 through antenna repair (709 pieces instead of 888) could not
-yet be routed through the ECO rounds cleanly and are not in the flow
-(runs/cts05).
+Coverage and mutant percentages are the sign-off report's figures of
+runs/signoff14. runs/excerpts/signoff14.txt holds the sign-off verdict
+lines, the own checks' summaries and the flow's reports after each ECO
+round, and runs/excerpts/signoff14_paths.txt the worst paths at ss and
+ff. The figures of earlier layouts are in runs/signoff03 to
+runs/signoff13. Trials that kept the clock trunks on met3 and met4 through
+antenna repair (709 pieces instead of 888) could not yet be routed
+through the ECO rounds cleanly and are not in the flow (runs/cts05).
 
 ## Release 1.0
 
 Release 1.0 is commit 3741602 (runs/release01). A clean checkout of it ran
 `make signoff` and then `signoff run signoff/addax_ldpc.toml --release`;
-the run rebuilt the layout of runs/signoff08 byte for byte, so the
-runs/signoff08 column of the table above gives the release's figures. The verdicts were SIGNOFF
-OPEN with 29 checks passed and electrical open, and under the release bars
+the run rebuilt the layout of runs/signoff08 byte for byte, so that
+record gives the release's figures. The verdicts were SIGNOFF OPEN with 29 checks passed and electrical open, and under the release bars
 SIGNOFF FAIL with 30 passed and electrical failed. The committed hand-off
 views passed the rebuilt check.
 
@@ -96,10 +95,12 @@ views. Still open, each with its row in signoff/pending:
 - scan enable: 2 pins over 0.75 ns at ss (scripts/scan_enable.py,
   0.790 ns).
 
-Later commits add the three ECO rounds to the chain (runs/signoff10) and
-keep the clock nets out of them (runs/signoff13). They close the
-scan-enable miss and the clocks check, and leave 4 transition pins and one
-capacitance pin of electrical open; no release has been made from them yet.
+Later commits add the ECO rounds to the chain (runs/signoff10), keep the
+clock nets out of them (runs/signoff13) and add a fourth round with the
+capacitance read from the full pin list (runs/signoff14). They close the
+scan-enable miss, the clocks check and electrical, so that the sign-off
+command passes at a3c31a4; the own checks clock_routing and
+clock_transition still fail. No release has been made from them yet.
 
 ## RTL freeze
 
@@ -121,21 +122,23 @@ south and north ones.
 
 ## Known misses
 
-- Electrical: 4 pins over 0.75 ns at ss (worst 0.922 ns) and the cstate1
-  dout1[26] pin at 27.82 fF against 27.56 fF. With the clock keep-out the
-  ECO buffers take other sites, and three rounds leave 4 of the 261
-  transition misses of detailed routing (runs/signoff13).
 - Clock nets: three nets of the snapshot datapath clock are over 0.40 ns
-  at ss (worst 0.593 ns). The worst was moved to met1 and met2 by the
-  antenna repair after routing, and the other two are clones of 1.7 to
-  2.0 mm (runs/cts04). The antenna repairs route 36 trunks again on signal
-  layers, which also gives a third of the trunk pieces off met3 and met4.
+  at ss (worst 0.583 ns). The worst was moved to met1 and met2 by the
+  antenna repair after routing, and the other two are clones of 1.5 to
+  1.9 mm whose leaves lie on both sides of cstate1 (runs/cts04,
+  runs/cts06). The antenna repairs route 36 trunks again on signal layers,
+  which also gives a third of the 888 trunk pieces off met3 and met4.
   Trunk guides given back after each repair fixed most of that in a trial
   (runs/cts05), but its layout could not yet be routed through the ECO
-  rounds cleanly.
-- Clock tree against the plan: insertion delay 4.035 to 5.006 ns at ss
-  against about 3 ns, and 0.652 ns of skew between registers that exchange
+  rounds cleanly. Cutting clone shares along the smaller axis and the
+  tree builder's obstruction-aware mode with repeaters did not help
+  (runs/cts06).
+- Clock tree against the plan: insertion delay 4.042 to 5.000 ns at ss
+  against about 3 ns, and 0.645 ns of skew between registers that exchange
   data against 0.3 ns. Neither has a limit of its own.
+- The flow's timer leaves an SRAM read pin out of its capacitance
+  violator list (runs/signoff14), so the flow reads the full pin list
+  instead; the cause in the timer was not traced.
 - The ECO rounds check their own routing for opens, router violations and
   antennas, but the router reports no violation against a held net, so a
   short against one is found only by the sign-off (runs/signoff09). The
@@ -151,8 +154,8 @@ south and north ones.
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff13 holds
-486,558 um2 of standard cells, antenna diodes and 284 ECO buffers
+36,000, so LANES stays 16. The layout of runs/signoff14 holds
+486,663 um2 of standard cells, antenna diodes and 292 ECO buffers
 included, besides the taps and the fill, at 48.6% of the core.
 
 ## Using it
@@ -175,9 +178,9 @@ build/flow and reruns only when the content of its inputs changes:
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
 | `make clock-tree` | macro clock pins off the builder's tree, clock gates at their clusters, the builder's register and gate trees, macro clock pins on their read registers' leaves, the builder's top replaced by an entry chain, root, branches and gate drivers placed by script, heavy tree nets shared among cloned drivers, gated branches balanced with delay cells, repair of setup and hold against the tree, trunk rule |
-| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, three ECO rounds (clock wires kept out), fill |
+| `make route` | global routing with the trunk rule, repair, antenna repair, detailed routing with up to three rounds of diodes, four ECO rounds (clock wires kept out), fill |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | three ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns at ss), legalized, and only the touched nets routed again (runs/route12, runs/signoff10) |
+| `make eco` | four ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns or 95% of its capacitance limit at ss), legalized, and only the touched nets routed again (runs/route12, runs/signoff10, runs/signoff14) |
 | `make eco-reports` | the same reports on the result of the last ECO round |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
