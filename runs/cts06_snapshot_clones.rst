@@ -68,4 +68,6 @@ Neither change is kept. The snapshot clock's misses come from the way the
 builder groups its leaves across cstate1 and from the antenna repair
 routing trunks on signal layers. A tree for this clock that groups its
 leaves by region (snap0, snap1, strip, lane region) before the builder
-runs, with the trunk guides of runs/cts05, is the remaining fix.
+runs, for example with one clock gate for each region, together with the
+trunk guides of runs/cts05, is the remaining fix. It needs a full run,
+since the equivalence and rtl checks must accept the split gate.
