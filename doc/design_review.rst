@@ -236,7 +236,8 @@ The state of each covering test or run is listed below. The full sign-off
 figures come from runs/signoff14 (commit a3c31a4, layout of 960542a),
 which went on from the runs/signoff13 build at the reports of detailed
 routing and ended in SIGNOFF PASS, and from runs/signoff08 where so
-marked.
+marked. runs/signoff15 repeated runs/signoff14 byte for byte from a clean
+checkout of commit a0aa99a, also with SIGNOFF PASS.
 
 === =======================================================================
 ID  State

@@ -54,3 +54,4 @@ signoff13,make signoff at 314f692 (flow bf4f06c) resumed in a clone of the signo
 cts06,clone shares cut along the axis of smaller shares from the signoff13 placement (trial ck9; stopped in global routing; largest clone net 1660 um half perimeter; not in the flow),,,,,,
 cts06,obstruction-aware tree builder with a buffer every 500 um from the signoff13 placement (trial ck10; 6_2_routed; clock nets over 0.40 ns: 6 at 0.906 ns; not in the flow),,,,,0,
 signoff14,make signoff at 960542a then a3c31a4 resumed in a clone of the signoff13 build at the reports of detailed routing (four ECO rounds; SIGNOFF PASS; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663
+signoff15,make signoff from a clean checkout of a0aa99a with an empty build folder (SIGNOFF PASS; byte-identical to signoff14; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663

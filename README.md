@@ -13,8 +13,10 @@ ff).
 
 ## Status
 
-The sign-off command passes: `make signoff` at commit a3c31a4 (runs/signoff14)
-ended in SIGNOFF PASS with 30 checks passed, in both modes at every corner.
+The sign-off command passes: `make signoff` from a clean checkout of commit
+a0aa99a with an empty build folder (runs/signoff15) ended in SIGNOFF PASS
+with 30 checks passed, in both modes at every corner, and rebuilt the
+layout of runs/signoff14 byte for byte.
 The design is still **not signed off**, because two of the project's own
 checks fail: clock_routing (888 clock trunk pieces and vias off met3 and
 met4) and clock_transition (18 clock pins on 3 snapshot clock nets over
@@ -27,8 +29,8 @@ inputs. It ran four ECO rounds, the hand-off views, the full sign-off and
 the project's own checks. Its layout is that of commit 960542a; commit
 a3c31a4 adds that layout's hand-off models and drops the electrical row,
 and the sign-off ran again on the same build at a3c31a4 with no flow stage
-repeated. runs/signoff.csv is recorded from that run, and handoff/ holds
-its views.
+repeated. runs/signoff.csv is recorded from that run (runs/signoff15 wrote
+it again unchanged), and handoff/ holds its views.
 
 The table gives the targets against runs/signoff14 (commit a3c31a4, layout
 of 960542a), with runs/signoff13 (commit 314f692) beside it.
