@@ -418,6 +418,233 @@ foreach load $branch_loads {
 puts "clock top: [llength $branch_loads] branches, [llength $groups] gate groups"
 
 # ----------------------------------------------------------------------------
+# Gated trees split by region
+# ----------------------------------------------------------------------------
+# The builder joins a gate's leaf buffers pairwise across the whole block, so
+# a gate whose registers lie in several regions (the snapshot datapath gate
+# serves both snapshot rows, the strip between the cstate macros and the lane
+# region) got 1.5 to 1.9 mm nets above its leaves that cross the macros.
+# Where a gate's sinks fall into groups more than CTS_REGION_GAP um apart,
+# its tree above the leaves is replaced: the gate drives one branch per
+# region, each with the same number of stages, ending in a region buffer at
+# the centre of that region's leaves.
+proc in_macro {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set margin [expr {$::env(CTS_REGION_MARGIN) * $dbu}]
+    if {$x * $dbu > [$box xMin] - $margin && $x * $dbu < [$box xMax] + $margin && \
+        $y * $dbu > [$box yMin] - $margin && $y * $dbu < [$box yMax] + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points that split the L from (x0, y0) to (x1, y1) into equal stages, the
+# leg along the given axis first
+proc stage_points {x0 y0 x1 y1 stages vertical_first} {
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set length [expr {$dx + $dy}]
+  set first [expr {$vertical_first ? $dy : $dx}]
+  set points {}
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {$stage * $length / $stages}]
+    if {$vertical_first} {
+      if {$along <= $first} {
+        lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+      } else {
+        lappend points [list [expr {$x0 + ($x1 > $x0 ? $along - $first : $first - $along)}] $y1]
+      }
+    } else {
+      if {$along <= $first} {
+        lappend points [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y0]
+      } else {
+        lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? $along - $first : $first - $along)}]]
+      }
+    }
+  }
+  return $points
+}
+
+set split_gates 0
+foreach gate $gates {
+  set gate_net [output_net $gate]
+
+  # Tree above the leaves: buffers that drive other buffers
+  set inner {}
+  set sinks {}
+  set pending [list $gate_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set below [expr {[clock_buffer $inst] ? [output_net $inst] : "NULL"}]
+      set drives_buffers 0
+      if {$below ne "NULL"} {
+        foreach load [$below getITerms] {
+          if {[$load isInputSignal] && [clock_buffer [$load getInst]]} {
+            set drives_buffers 1
+          }
+        }
+      }
+      if {$drives_buffers} {
+        lappend inner $inst
+        lappend pending $below
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+
+  # Regions: sinks joined while within CTS_REGION_GAP um of each other
+  set points {}
+  foreach iterm $sinks {
+    lappend points [um_centre [$iterm getInst]]
+  }
+  set region [lrepeat [llength $sinks] -1]
+  set regions 0
+  for {set seed 0} {$seed < [llength $sinks]} {incr seed} {
+    if {[lindex $region $seed] >= 0} {
+      continue
+    }
+    lset region $seed $regions
+    set queue [list $seed]
+    while {[llength $queue]} {
+      set queue [lassign $queue index]
+      lassign [lindex $points $index] x y
+      for {set other 0} {$other < [llength $sinks]} {incr other} {
+        if {[lindex $region $other] >= 0} {
+          continue
+        }
+        lassign [lindex $points $other] ox oy
+        if {abs($x - $ox) + abs($y - $oy) <= $::env(CTS_REGION_GAP)} {
+          lset region $other $regions
+          lappend queue $other
+        }
+      }
+    }
+    incr regions
+  }
+  if {$regions < 2} {
+    continue
+  }
+  incr split_gates
+
+  # Builder's tree above the leaves removed, every sink on the gate's net
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  set inner_nets {}
+  foreach inst $inner {
+    lappend inner_nets [output_net $inst]
+  }
+  foreach inst $inner {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $inner_nets {
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $sinks {
+    $iterm connect $gate_net
+  }
+
+  # A register that the builder hung above the leaves goes on the nearest
+  # leaf of its region, so that the nets above the leaves drive buffers only
+  for {set index 0} {$index < [llength $sinks]} {incr index} {
+    set iterm [lindex $sinks $index]
+    if {[clock_buffer [$iterm getInst]]} {
+      continue
+    }
+    lassign [lindex $points $index] x y
+    set nearest ""
+    foreach other $sinks group $region point $points {
+      if {$group != [lindex $region $index] || ![clock_buffer [$other getInst]]} {
+        continue
+      }
+      lassign $point ox oy
+      set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set leaf_net [output_net [$other getInst]]
+      }
+    }
+    if {$nearest ne ""} {
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lset region $index -1
+    }
+  }
+
+  # One region buffer at the centre of each region's sinks
+  lassign [um_centre $gate] gate_x gate_y
+  set region_buffers {}
+  set stages 1
+  for {set group 0} {$group < $regions} {incr group} {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks index_region $region point $points {
+      if {$index_region == $group} {
+        lappend pins [sta::find_pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [$gate_net getName] -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_region -net_name clknet_clock_region
+    set buffer [[[lindex $sinks [lsearch -exact $region $group]] getNet] getFirstDriverInst]
+    lappend region_buffers $buffer
+    set length [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set stages [expr {max($stages, int(ceil($length / $::env(CTS_ENTRY_SPACING))))}]
+    puts [format "clock region: %s region %d, %d sinks at (%.0f, %.0f), %.0f um from the gate" \
+      [$gate getName] $group [llength $pins] $x $y $length]
+  }
+
+  # Repeaters along each branch, every branch with the same stage count, and
+  # a driver for each branch beside the gate, so that the gate itself drives
+  # short wire only. The L whose repeaters stand clear of the macros is
+  # taken.
+  foreach buffer $region_buffers {
+    lassign [um_centre $buffer] x y
+    set chosen {}
+    foreach vertical_first {1 0} {
+      set candidate [stage_points $gate_x $gate_y $x $y $stages $vertical_first]
+      set clear 1
+      foreach point $candidate {
+        if {[in_macro {*}$point]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set chosen $candidate
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [stage_points $gate_x $gate_y $x $y $stages 1]
+    }
+    set next $buffer
+    foreach point [lreverse $chosen] {
+      set next [buffer_before $next $::env(CTS_ROOT_BUFFER) {*}$point clock_region_repeater]
+    }
+    buffer_before $next $::env(CTS_ROOT_BUFFER) $gate_x $gate_y clock_region_driver
+  }
+}
+puts "clock region: $split_gates gated trees split by region"
+
+# ----------------------------------------------------------------------------
 # Tree nets held to the load that their drivers turn within the limit
 # ----------------------------------------------------------------------------
 # The builder loads some of its nets beyond what a clkbuf_16 drives within
