@@ -437,17 +437,6 @@ tree's at ss. A tree net whose load is over its driver's limit (0.14 pF for
 a clkbuf_16) is shared out among clones of the driver, from the leaves up,
 so that no level is added.
 
-A gate whose registers lie in regions that the macros keep apart gets a
-tree split by region. The builder joined the snapshot datapath gate's
-leaves across cstate1, from the rows by snap0 and snap1, the strip between
-the cstate macros and the lane region, in nets of 1.5 to 1.9 mm. Where the
-sinks of a gate's tree fall into groups more than 400 um apart, the flow
-removes the builder's buffers above the leaves and gives each group a
-branch of its own: a clkbuf_16 beside the gate, repeaters about every
-600 um along an L clear of the macros, and a region buffer at the centre
-of the group's leaves. Every branch of a gate has the same number of
-stages. Only the snapshot datapath gate has such groups (four).
-
 The macro clock pins are taken off the builder's tree and hung, port by
 port, on the free leaf that clocks most registers on that port's read data,
 or on the nearest free leaf for a write or unused port, so that each macro

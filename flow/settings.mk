@@ -191,10 +191,6 @@ CTS_BALANCE_TOLERANCE := 0.13
 # at tt. A net over it is shared out among clones of its driver.
 CTS_MAX_LOAD         := sky130_fd_sc_hd__clkbuf_16 0.14 sky130_fd_sc_hd__clkbuf_8 0.07 \
                         sky130_fd_sc_hd__clkbuf_4 0.035 sky130_fd_sc_hd__sdlclkp_4 0.03
-# A gate whose sinks fall into groups more than CTS_REGION_GAP um apart gets
-# a branch per group, with repeaters kept CTS_REGION_MARGIN um off the macros
-CTS_REGION_GAP       := 400
-CTS_REGION_MARGIN    := 10
 CTS_CLUSTER_SIZE     := 24
 CTS_CLUSTER_DIAMETER := 60
 CTS_MAX_WIRE         := 2000
