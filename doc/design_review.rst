@@ -283,8 +283,11 @@ L1  the flow's extracted view agrees with the sign-off's (runs/route07),
     (runs/route12, runs/signoff14); the rounds' own checks missed shorts
     against held nets once (runs/signoff09)
 L2  scripts/clock_transition.py fails: 18 of 8,753 clock pins on 3 nets
-    over 0.40 ns at ss, worst 0.583 ns (runs/signoff14, signoff/pending);
-    causes and trials in runs/cts04, runs/cts05 and runs/cts06
+    over 0.40 ns at ss, worst 0.583 ns (runs/signoff14, release 1.1,
+    signoff/pending); causes and trials in runs/cts04, runs/cts05 and
+    runs/cts06; a branch per region of the snapshot gate passed at
+    0.367 ns but setup at ss fell to -0.602 ns, and it was reverted
+    (runs/signoff16)
 L3  hold passes at every corner before any hold buffer; port skew passes
     (0.460 ns); the clocks check passes in both modes at every corner, the
     tt clock-pin slew at 139 ps (runs/signoff14); the builder's top is

@@ -508,6 +508,11 @@ snap0 and snap1 are the latest. Port budgets count from the mean clock
 arrival at the registers, so the insertion delay from the pin does not
 consume them. The trunk pieces off met3 and met4 are mostly pin access that
 runs a few um past the 2 um that the script allows (signoff/pending).
+Three nets of the snapshot datapath clock stay over 0.40 ns at ss, because
+the builder joins that gate's leaves across cstate1. A branch for each
+region of that gate kept them under the limit, but the data nets in the
+strip between the cstate macros then detoured and setup failed, so it is
+not in the flow (runs/signoff16).
 
 13 Timing
 =========

@@ -55,3 +55,5 @@ cts06,clone shares cut along the axis of smaller shares from the signoff13 place
 cts06,obstruction-aware tree builder with a buffer every 500 um from the signoff13 placement (trial ck10; 6_2_routed; clock nets over 0.40 ns: 6 at 0.906 ns; not in the flow),,,,,0,
 signoff14,make signoff at 960542a then a3c31a4 resumed in a clone of the signoff13 build at the reports of detailed routing (four ECO rounds; SIGNOFF PASS; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663
 signoff15,make signoff from a clean checkout of a0aa99a with an empty build folder (SIGNOFF PASS; byte-identical to signoff14; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663
+release02,make signoff and signoff run --release from a clean checkout of e92c403 (release 1.1; SIGNOFF PASS 30 passed; --release SIGNOFF PASS 31 passed; byte-identical to signoff14; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663
+signoff16,make signoff from a clean checkout of 62fea29 (snapshot clock tree split by region; clock pins over 0.40 ns 0 at 6_2; stopped in ECO round 2 on DPL-0033; setup after ECO round 1; reverted in 1185561),-0.602,-2.499,0.028,0,,

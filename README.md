@@ -13,10 +13,11 @@ ff).
 
 ## Status
 
-The sign-off command passes: `make signoff` from a clean checkout of commit
-a0aa99a with an empty build folder (runs/signoff15) ended in SIGNOFF PASS
-with 30 checks passed, in both modes at every corner, and rebuilt the
-layout of runs/signoff14 byte for byte.
+Release 1.1 is commit e92c403 (runs/release02). From a clean checkout with
+an empty build folder, `make signoff` ended in SIGNOFF PASS with 30 checks
+passed, in both modes at every corner, and `signoff run --release` on the
+same build in SIGNOFF PASS with 31 passed. The run rebuilt the layout of
+runs/signoff14 byte for byte.
 The design is still **not signed off**, because two of the project's own
 checks fail: clock_routing (888 clock trunk pieces and vias off met3 and
 met4) and clock_transition (18 clock pins on 3 snapshot clock nets over
@@ -29,11 +30,16 @@ inputs. It ran four ECO rounds, the hand-off views, the full sign-off and
 the project's own checks. Its layout is that of commit 960542a; commit
 a3c31a4 adds that layout's hand-off models and drops the electrical row,
 and the sign-off ran again on the same build at a3c31a4 with no flow stage
-repeated. runs/signoff.csv is recorded from that run (runs/signoff15 wrote
-it again unchanged), and handoff/ holds its views.
+repeated. runs/signoff.csv is recorded from that run (runs/signoff15 and
+runs/release02 wrote it again unchanged), and handoff/ holds its views.
+The flow at the head of the repository is that of the release: a clock
+tree split by region for the snapshot clock (commit 62fea29,
+runs/signoff16) passed clock_transition but failed setup, and commit
+1185561 reverts it.
 
 The table gives the targets against runs/signoff14 (commit a3c31a4, layout
-of 960542a), with runs/signoff13 (commit 314f692) beside it.
+of 960542a), which the release run runs/release02 repeated figure for
+figure, with runs/signoff13 (commit 314f692) beside it.
 
 | Target | Limit | runs/signoff14 | runs/signoff13 |
 |---|---|---|---|
@@ -72,37 +78,41 @@ runs/signoff13. Trials that kept the clock trunks on met3 and met4 through
 antenna repair (709 pieces instead of 888) could not yet be routed
 through the ECO rounds cleanly and are not in the flow (runs/cts05).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3741602 (runs/release01). A clean checkout of it ran
-`make signoff` and then `signoff run signoff/addax_ldpc.toml --release`;
-the run rebuilt the layout of runs/signoff08 byte for byte, so that
-record gives the release's figures. The verdicts were SIGNOFF OPEN with 29 checks passed and electrical open, and under the release bars
-SIGNOFF FAIL with 30 passed and electrical failed. The committed hand-off
-views passed the rebuilt check.
+Release 1.1 is commit e92c403, tagged release-1.1 (runs/release02). A
+clean checkout of it with an empty build folder ran `make signoff` and then
+`signoff run signoff/addax_ldpc.toml --release` on the same build. The
+verdicts were SIGNOFF PASS with 30 checks passed, and under the release
+bars SIGNOFF PASS with 31 passed (record included). The run rebuilt the
+layout of runs/signoff14 byte for byte, so the figures of the runs/signoff14
+column above are the release's figures, and the committed hand-off views
+passed the rebuilt check. runs/excerpts/release02.txt holds the verdict
+lines and the own checks' summaries.
 
-**The release is not signed off.** Signed off in the sense of each check
-passing are function, equivalence, timing in both modes at every corner
-with the aging derate, port budgets and skew, clock-pin slew, antenna,
-parasitics, routing, DRC, LVS, the power grid and IR, and the hand-off
-views. Still open, each with its row in signoff/pending:
+**The release is not signed off.** Every check of the sign-off command
+passes: function, equivalence, timing in both modes at every corner with
+the aging derate, port budgets and skew, clock-pin slew, transition and
+capacitance, antenna, parasitics, routing, DRC, LVS, the power grid and
+IR, and the hand-off views. So do the project's scan shift, four-state,
+SDC derate, scan-enable and hand-off view checks. Two targets of the
+specification that the command does not measure are missed, each with its
+row in signoff/pending:
 
-- electrical: 261 pins over the 0.75 ns transition limit at ss on 45 nets
-  (worst 2.398 ns) and 7 pins over their capacitance limit, mostly repair
-  buffers' nets routed round the cstate macros with many diodes;
-- clock nets: 14 pins on 3 snapshot trunk nets over 0.40 ns at ss
-  (scripts/clock_transition.py, worst 0.548 ns);
 - clock routing: 888 trunk pieces and vias off met3 and met4
-  (scripts/clock_routing.py), mostly pin access past its 2 um reach;
-- scan enable: 2 pins over 0.75 ns at ss (scripts/scan_enable.py,
-  0.790 ns).
+  (scripts/clock_routing.py), mostly met1 and met2 hops and via stacks a
+  few um past the 2 um pin access, and a third on the trunks that the
+  antenna repairs route again on signal layers;
+- clock nets: 18 pins on 3 snapshot clock nets over 0.40 ns at ss
+  (scripts/clock_transition.py, worst 0.583 ns), where the tree builder
+  joined leaves on both sides of cstate1 and the antenna repair moved one
+  trunk to met1 and met2.
 
-Later commits add the ECO rounds to the chain (runs/signoff10), keep the
-clock nets out of them (runs/signoff13) and add a fourth round with the
-capacitance read from the full pin list (runs/signoff14). They close the
-scan-enable miss, the clocks check and electrical, so that the sign-off
-command passes at a3c31a4; the own checks clock_routing and
-clock_transition still fail. No release has been made from them yet.
+Release 1.0 was commit 3741602 (runs/release01), the layout of
+runs/signoff08. Its verdicts were SIGNOFF OPEN and, under the release
+bars, SIGNOFF FAIL on electrical (261 transition and 7 capacitance pins at
+ss), with the same two clock misses and a scan-enable miss. Release 1.1
+closes electrical and scan enable.
 
 ## RTL freeze
 
@@ -134,7 +144,11 @@ south and north ones.
   (runs/cts05), but its layout could not yet be routed through the ECO
   rounds cleanly. Cutting clone shares along the smaller axis and the
   tree builder's obstruction-aware mode with repeaters did not help
-  (runs/cts06).
+  (runs/cts06). A branch for each region of the snapshot gate brought
+  every clock pin under 0.40 ns (worst 0.367 ns) and the trunk pieces to
+  730, but data nets in the strip between the cstate macros then detoured
+  round cstate0, setup at ss fell to -0.602 ns and the second ECO round
+  stopped on a placement check, so it was reverted (runs/signoff16).
 - Clock tree against the plan: insertion delay 4.042 to 5.000 ns at ss
   against about 3 ns, and 0.645 ns of skew between registers that exchange
   data against 0.3 ns. Neither has a limit of its own.
@@ -147,6 +161,9 @@ south and north ones.
   diodes of the antenna passes after routing can land beside a held net;
   on the layout of runs/signoff11 that left six met1 shorts, which the
   round's own check did catch (runs/cts05).
+- In runs/signoff16 an ECO round's antenna pass placed a diode inside a
+  tie cell's padding beside post1; the round's own placement check
+  stopped the run. The flow of the release did not meet it.
 - The routing stage's antenna loop takes the running count that
   repair_antennas returns for a flag, so it always runs all three passes.
 - Six mutants survive; runs/function02 gives the reasoning for each.
