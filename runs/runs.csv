@@ -57,3 +57,4 @@ signoff14,make signoff at 960542a then a3c31a4 resumed in a clone of the signoff
 signoff15,make signoff from a clean checkout of a0aa99a with an empty build folder (SIGNOFF PASS; byte-identical to signoff14; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663
 release02,make signoff and signoff run --release from a clean checkout of e92c403 (release 1.1; SIGNOFF PASS 30 passed; --release SIGNOFF PASS 31 passed; byte-identical to signoff14; own checks clock_routing and clock_transition fail),0.119,0.000,0.027,0,0,486663
 signoff16,make signoff from a clean checkout of 62fea29 (snapshot clock tree split by region; clock pins over 0.40 ns 0 at 6_2; stopped in ECO round 2 on DPL-0033; setup after ECO round 1; reverted in 1185561),-0.602,-2.499,0.028,0,,
+signoff16,trial from the signoff14 placement with the first region split (buffer behind the gate cloned by the share step; 6_2_routed: 1 clock net over 0.40 ns at 0.646 ns on the gate output; led to a branch driver beside the gate in 62fea29),,,,,0,
