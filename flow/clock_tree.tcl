@@ -232,6 +232,29 @@ proc read_register_clocks {net depth} {
   return $clocks
 }
 
+proc write_register_clocks {net depth} {
+  set clocks {}
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal] || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      if {[$clock_pin getNet] ne "NULL"} {
+        lappend clocks [[$clock_pin getNet] getName]
+      }
+    } elseif {$depth > 0} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend clocks {*}[write_register_clocks [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $clocks
+}
+
 # Only leaves of the free tree qualify: a leaf behind a clock gate would
 # stop the macro's clock with the gate. The free tree is traced from the
 # pin through buffers alone.
@@ -287,6 +310,18 @@ foreach iterm $macro_clock_pins {
       }
     }
   }
+
+  # A write-only port votes by the registers that drive its inputs
+  if {[dict size $votes] == 0} {
+    foreach pin [$inst getITerms] {
+      set pin_name [[$pin getMTerm] getName]
+      if {[regexp "^(din|addr|wmask)${port}\\\[|^(csb|web)${port}\$" $pin_name] && [$pin getNet] ne "NULL"} {
+        foreach name [write_register_clocks [$pin getNet] 1] {
+          dict incr votes $name
+        }
+      }
+    }
+  }
   set leaf ""
   set best 0
   dict for {name count} $votes {
@@ -311,45 +346,32 @@ foreach iterm $macro_clock_pins {
     set best "no"
   }
   $iterm connect [$block findNet $leaf]
-  puts "[$inst getName]/[[$iterm getMTerm] getName] on $leaf ($best read registers)"
+  puts "[$inst getName]/[[$iterm getMTerm] getName] on $leaf ($best registers)"
 
-  # The clock of an unused port (chip select tied off) far from its leaf
-  # buffer, at the macro's far corner, gets a buffer just outside the macro,
-  # so that its wire does not load a register leaf. Its timing is moot.
+  # A macro clock pin far from its leaf buffer gets a buffer of its own
+  # beside that buffer, so that the long wire to the macro hangs on the new
+  # buffer. On the leaf itself it raised four registers' clock-pin slew at
+  # tt to 151 ps against 150 ps (runs/signoff18).
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [inst_centre [[$block findNet $leaf] getFirstDriverInst]] x y
-  set select [[$inst findITerm csb$port] getNet]
-  set unused [expr {$select ne "NULL" && [$select getFirstDriverInst] ne "NULL" \
-                    && [[[$select getFirstDriverInst] getMaster] getName] eq $::env(KIT_TIE_CELL)}]
-  if {$unused && abs($x - $pin_x) + abs($y - $pin_y) > $::env(CTS_MACRO_REACH) * $dbu} {
-    set box [$inst getBBox]
-    set gap [expr {5 * $dbu}]
-    set nearest ""
-    foreach point [list [list $pin_x [expr {[$box yMax] + $gap}]] [list $pin_x [expr {[$box yMin] - $gap}]] \
-                        [list [expr {[$box xMax] + $gap}] $pin_y] [list [expr {[$box xMin] - $gap}] $pin_y]] {
-      lassign $point x y
-      if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
-        continue
-      }
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set place $point
-      }
-    }
+  set driver [[$block findNet $leaf] getFirstDriverInst]
+  lassign [inst_centre $driver] x y
+  if {abs($x - $pin_x) + abs($y - $pin_y) > $::env(CTS_MACRO_REACH) * $dbu} {
     incr macro_buffers
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)] core_clk_macro_$macro_buffers]
+    set master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+    set buffer [odb::dbInst_create $block $master core_clk_macro_$macro_buffers]
     set net [odb::dbNet_create $block clknet_core_clk_macro_$macro_buffers]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$block findNet $leaf]
     $iterm disconnect
     $iterm connect $net
     [$buffer findITerm X] connect $net
-    $buffer setLocation {*}$place
+    lassign [$driver getLocation] x y
+    set x [expr {min($x + [[$driver getMaster] getWidth] + 2 * [$master getWidth], [$core xMax] - [$master getWidth])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "  buffer [$buffer getName] beside it"
+    puts "  buffer [$buffer getName] beside [$driver getName]"
   }
 }
 

@@ -95,8 +95,12 @@ proc eco_marked {object} {
   expr {$mark ne "NULL" && [$mark getValue]}
 }
 
+set resized_by_paths {}
 foreach inst [$block getInsts] {
   if {[eco_marked $inst]} {
+    if {[dict exists $cells_before [$inst getName]] && ![string match eco_path_buffer_* [$inst getName]]} {
+      lappend resized_by_paths [$inst getName]
+    }
     dict unset cells_before [$inst getName]
   }
 }
@@ -981,7 +985,7 @@ set changed [changed_cells $block $cells_before]
 set added {}
 set resized {}
 dict for {name kind} $changed {
-  lappend [expr {$kind eq "new" ? "added" : "resized"}] $name
+  lappend [expr {$kind eq "new" && $name ni $resized_by_paths ? "added" : "resized"}] $name
 }
 set buffers {}
 foreach name $added {

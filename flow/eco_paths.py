@@ -2,6 +2,7 @@
 # eco_paths.py  Buffers along the routes of nets over their limits
 # ============================================================================
 
+import fnmatch
 import heapq
 import os
 import re
@@ -24,6 +25,8 @@ piece = 20 * dbu
 margin = dbu // 5
 halo = int(float(setting["FP_HALO"]) * dbu)
 strong_buffer = re.compile(setting["ECO_PATH_STRONG"])
+near = int(float(setting["ECO_PATH_NEAR"]) * dbu)
+dont_use = setting["KIT_DONT_USE"].split()
 
 # ----------------------------------------------------------------------------
 # Nets over a limit
@@ -40,6 +43,7 @@ for net in block.getNets():
         clock_nets.add(net.getName())
 
 selected = {}
+over_drivers = set()
 pin_line = re.compile(r"^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$")
 for report in reports:
     with open(report) as stream:
@@ -58,6 +62,8 @@ for report in reports:
                 sys.exit(f"eco_paths: no net at {match.group(1)} in {report}")
             net = iterm.getNet()
             selected[net.getName()] = net
+            if iterm.isOutputSignal():
+                over_drivers.add(inst_name)
 
 print(f"eco_paths: {len(selected)} nets over a limit in {len(reports)} reports")
 
@@ -191,6 +197,7 @@ for inst in block.getInsts():
 first = count
 removed_diodes = 0
 touched = 0
+resized = 0
 
 
 def mark(item):
@@ -199,6 +206,25 @@ def mark(item):
         odb.dbBoolProperty_create(item, "eco_path", True)
     else:
         found.setValue(True)
+
+
+def stronger_master(master):
+    # The next size of the same cell, strength 2 at least
+    match = re.fullmatch(r"(.+)_(\d+)", master.getName())
+    if not match or master.isBlock():
+        return None
+    stem, strength = match.group(1), int(match.group(2))
+    pins = sorted(mterm.getName() for mterm in master.getMTerms())
+    for size in (2, 4, 8, 12, 16):
+        if size <= strength:
+            continue
+        name = f"{stem}_{size}"
+        other = db.findMaster(name)
+        if other is None or any(fnmatch.fnmatch(name, pattern) for pattern in dont_use):
+            continue
+        if sorted(mterm.getName() for mterm in other.getMTerms()) == pins:
+            return other
+    return None
 
 
 def new_buffer(x, y, input_net):
@@ -286,9 +312,26 @@ for name, net in sorted(selected.items()):
             pins_below[above].extend(pins_below[node])
             wire_below[above] += step + wire_below[node]
 
-    # A driver other than a strong buffer, an SRAM read port above all,
-    # drives a buffer at its pin alone
-    if not strong_buffer.match(drivers[0].getInst().getMaster().getName()):
+    # A logic cell over a limit at its own pin takes the next size of its
+    # cell. A buffer at its pin would not help on a short route: in
+    # runs/signoff18 an a2111oi_0 gave 1.33 ns into one buf_8 beside it,
+    # and each round put another buf_8 in front of the last.
+    driver = drivers[0].getInst()
+    route = sum(edges[n][parent[n]] for n in order if parent[n])
+    stronger = None
+    if driver.getName().replace("\\", "") in over_drivers and not strong_buffer.match(driver.getMaster().getName()):
+        stronger = stronger_master(driver.getMaster())
+    if stronger is not None:
+        print(f"eco_paths: {driver.getName()} {driver.getMaster().getName()} to {stronger.getName()}")
+        if not driver.swapMaster(stronger):
+            sys.exit(f"eco_paths: cannot resize {driver.getName()}")
+        mark(driver)
+        resized += 1
+
+    # Any other driver but a strong buffer, an SRAM read port above all,
+    # drives a buffer at its pin alone, unless it was resized for a short
+    # route
+    if not strong_buffer.match(driver.getMaster().getName()) and (stronger is None or route > near):
         buffers.append((root, pins_below[root]))
         pins_below[root] = [("buffer", len(buffers) - 1)]
 
@@ -325,5 +368,6 @@ for gap, number in zip(gaps, highest):
         sys.exit(f"eco_paths: cannot rename {inst.getName()}")
 renamed = len(gaps)
 
-print(f"eco_paths: {touched} nets, {count - first} buffers, {removed_diodes} diodes removed, {renamed} renamed")
+print(f"eco_paths: {touched} nets, {count - first} buffers, {resized} drivers resized, "
+      f"{removed_diodes} diodes removed, {renamed} renamed")
 odb.write_db(db, target)

@@ -320,7 +320,7 @@ flow_path_reports = $(foreach corner,$(flow_corners),$(foreach check,max_slew ma
 define flow_eco_round
 $(flow_keys)/$(2)_paths.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corners),$(flow_reports)/$(1)_func_$(corner).rpt) \
   flow/eco_paths.py FORCE
-	$$(call flow_key,ECO_PATH_% FP_HALO ROUTE_DIODE)
+	$$(call flow_key,ECO_PATH_% FP_HALO ROUTE_DIODE KIT_DONT_USE)
 $(FLOW_BUILD)/$(2)_paths.odb: $(flow_keys)/$(2)_paths.key
 	$$(call flow_step,$(OPENROAD_PYTHON) flow/eco_paths.py $(FLOW_BUILD)/$(1).odb $$(flow_tmp) \
 	  $(call flow_path_reports,$(1)),$(FLOW_BUILD)/$(1).odb)

@@ -34,24 +34,13 @@ dict for {name kind} [clock_nets $block {core_clk cfg_clk}] {
 }
 set held [hold_trunks $block]
 
-# The global router takes no capacity for special wires, and on the first
-# trial it planned signal nets through the trunk metal in the channel at
-# the entry chain, which the detailed router then routed round (a net of
-# 550 um half perimeter came out 2,338 um long). Each trunk wire on met3
-# and met4 is a routing obstruction for this stage.
-set obstructions {}
-foreach {net wire guides} $held {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ni {met3 met4}} {
-        continue
-      }
-      lappend obstructions [odb::dbObstruction_create $block [$sbox getTechLayer] \
-        [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-    }
-  }
-}
-puts "global_route: [llength $obstructions] trunk obstructions"
+# The trunk wires are not routing obstructions here. With them, the router
+# planned a net from the channel east of cstate1 into the cstate strip
+# round cstate1 (2,288 um against 633 um, setup -0.294 ns at ss in
+# runs/signoff18). The entry chain and the long branches cross that
+# channel only beside the macro rows, so the detailed router finds room
+# round the few trunk wires left in it. The ECO rounds, which route few
+# nets, keep the obstructions.
 
 # A held trunk has no global route, and so no wire in the estimate. Its
 # wire capacitance from the trunk stage stands in as the net's load.
@@ -114,9 +103,6 @@ restore_trunk_cells $block $trunk_cells
 
 # The placement check reads the held trunks' via stacks as blockages over
 # the pins of their own sinks (DPL-0010), so it runs once they are released
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
 release_nets $held
 check_trunk_digest $block $digest
 check_placement -verbose

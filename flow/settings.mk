@@ -187,9 +187,9 @@ CTS_GATE_CELL        := sky130_fd_sc_hd__sdlclkp_4
 # the lane region. Delay cells, with the delay that each adds at ss, bring
 # each group's mean register arrival to within the tolerance (ns) of the
 # latest region's, half the smallest step; a late gate moves up its branch
-# by a stage that stands within CTS_GATE_REACH um. The clock pin of an
-# unused macro port more than CTS_MACRO_REACH um from its leaf buffer gets
-# a buffer of its own.
+# by a stage that stands within CTS_GATE_REACH um. The clock pin of a
+# macro port more than CTS_MACRO_REACH um from its leaf buffer gets a
+# buffer of its own beside that leaf buffer.
 CTS_BRANCH_SPACING   := 1000
 CTS_CHANNEL_REACH    := 30
 CTS_GATE_REACH       := 400
@@ -228,13 +228,16 @@ ECO_LIB_TYPICAL      := $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 # their own routes: a buf_8 wherever the wire below a point would pass
 # 600 um or 12 pins, and one at the driver unless that is a buffer of
 # strength 8 or more, so that an SRAM read port drives a buffer at its pin
-# alone.
+# alone. A logic driver listed at its own pin takes the next size of its
+# cell (2 at least) instead, and keeps the buffer at its pin only on a
+# route over 100 um.
 ECO_PATH_SLEW        := 0.65
 ECO_PATH_CAP_SHARE   := 0.95
 ECO_PATH_BUFFER      := sky130_fd_sc_hd__buf_8
 ECO_PATH_LENGTH      := 600
 ECO_PATH_LOADS       := 12
 ECO_PATH_STRONG      := sky130_fd_sc_hd__(clk)?buf_(8|12|16)$$
+ECO_PATH_NEAR        := 100
 
 # Routed nets get diodes from their global routes, with the margin (%) of
 # the global routing stage, and then from their detailed routes, in up to
