@@ -459,10 +459,12 @@ region's, where a cell leaves less error than none. Every clock cell keeps
 two sites free on each side.
 
 The macro clock pins are taken off before the builder runs and hung, port by
-port, on the free leaf that clocks most registers on that port's read data,
-or on the nearest free leaf for a write port. The clock of an unused port
-(chip select tied off) more than 250 um from its leaf gets a clkbuf_8 of
-its own just outside the macro.
+port, on the free leaf that clocks most registers on that port's read data.
+A write-only port takes the free leaf of the registers that drive its
+inputs, and a port with neither takes the nearest free leaf. A macro clock
+pin more than 250 um from its leaf buffer gets a clkbuf_16 of its own
+beside that leaf buffer, so that the wire to the macro, up to 800 um, does
+not load the leaf's registers.
 
 The nets above the leaf buffers, 218 of them, are the trunks. They carry a
 non-default rule of twice the minimum width and spacing on met3 and met4.
@@ -472,9 +474,11 @@ their sinks, fixes every cell on them and writes a digest of their wires
 and pins. scripts/clock_routing.py and scripts/clock_transition.py --trunks
 must pass on that database before global routing starts. Global and
 detailed routing, antenna repair and the ECO rounds then hold the trunks as
-special nets, with their met3 and met4 wires as routing obstructions for
-every global route, and each of those stages fails when a trunk's wire,
-pins or cells differ from the digest. cfg_clk has a small tree of its own beside
+special nets, and each of those stages fails when a trunk's wire, pins or
+cells differ from the digest. The global routes of the ECO rounds take
+the trunks' met3 and met4 wires as routing obstructions. The signal
+global route does not, because with them it planned a net from the
+channel east of cstate1 round cstate1 (runs/signoff18). cfg_clk has a small tree of its own beside
 the register port, behind one entry buffer, and its nets above the leaves
 are trunks too.
 

@@ -189,13 +189,14 @@ CTS_GATE_CELL        := sky130_fd_sc_hd__sdlclkp_4
 # latest region's, half the smallest step; a late gate moves up its branch
 # by a stage that stands within CTS_GATE_REACH um. The clock pin of a
 # macro port more than CTS_MACRO_REACH um from its leaf buffer gets a
-# buffer of its own beside that leaf buffer.
+# buffer of its own beside that leaf buffer: a clkbuf_16, since clkbuf_8
+# gave up to 0.52 ns at ss on the 800 um to the macro (runs/signoff19).
 CTS_BRANCH_SPACING   := 1000
 CTS_CHANNEL_REACH    := 30
 CTS_GATE_REACH       := 400
 CTS_GATE_GROUP       := 40
 CTS_MACRO_REACH      := 250
-CTS_MACRO_BUFFER     := sky130_fd_sc_hd__clkbuf_8
+CTS_MACRO_BUFFER     := sky130_fd_sc_hd__clkbuf_16
 CTS_CELL_PADDING     := 2
 CTS_DELAY_CELLS      := sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 \
                         sky130_fd_sc_hd__clkdlybuf4s18_2 0.40 sky130_fd_sc_hd__clkbuf_2 0.25
