@@ -69,3 +69,4 @@ cts08,trial t4 from the signoff18 5_2 database: global routing with -critical_ne
 signoff18,make signoff from a clean checkout of cdd955f moved to 1269377 before the ECO rounds (designed clock top with the channel kept clear; trunks routed first; ECO rounds with trunk obstructions; FLOW_THREADS=6; SIGNOFF FAIL 26 passed: slack -0.294 ns on 2 endpoints; clocks tt slew 151 ps on 4 pins; electrical 6 pins at ss; rebuilt on the release views; clock_routing and clock_transition pass),-0.294,-0.555,0.010,0,0,481709
 cts08,trial t2 under make on the four-gate placement (trunk stage stopped on its own check: 4 met3 spacing violations between two delay cells' nets placed on one spot; one left with later cells 10 um apart; led to CTS_CELL_PADDING),,,,0,4,
 cts08,trial t3 from the signoff17 4_3 database with the entry chain and the north/south/west branches through the lane region (5_2 trunks: 218 routed, 0 violations; clock_transition --trunks worst 0.285 ns; trunk wire in the channel east of the cstate macros 784 um against 1995 um),,,,0,0,
+signoff19,make signoff from a clean checkout of 98a42e2 (global routing without trunk obstructions; far macro clock pins on a clkbuf_8 beside their leaf; ECO resizes weak drivers; eight threads; every sign-off item passed apart from three stale pending rows; clock_transition failed on 7 macro clock pins at up to 0.522 ns),0.413,0.000,0.010,0,0,480920
