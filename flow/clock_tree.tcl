@@ -367,8 +367,14 @@ foreach iterm $macro_clock_pins {
     $iterm disconnect
     $iterm connect $net
     [$buffer findITerm X] connect $net
+
+    # On the side of the leaf buffer that faces the pin
     lassign [$driver getLocation] x y
-    set x [expr {min($x + [[$driver getMaster] getWidth] + 2 * [$master getWidth], [$core xMax] - [$master getWidth])}]
+    if {$pin_x < $x} {
+      set x [expr {max($x - 3 * [$master getWidth], [$core xMin])}]
+    } else {
+      set x [expr {min($x + [[$driver getMaster] getWidth] + 2 * [$master getWidth], [$core xMax] - [$master getWidth])}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "  buffer [$buffer getName] beside [$driver getName]"

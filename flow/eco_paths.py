@@ -198,6 +198,7 @@ first = count
 removed_diodes = 0
 touched = 0
 resized = 0
+resized_cells = set()
 
 
 def mark(item):
@@ -319,13 +320,18 @@ for name, net in sorted(selected.items()):
     driver = drivers[0].getInst()
     route = sum(edges[n][parent[n]] for n in order if parent[n])
     stronger = None
-    if driver.getName().replace("\\", "") in over_drivers and not strong_buffer.match(driver.getMaster().getName()):
+    # Registers keep their size, since a resized register moves its clock
+    # pin and its leaf net would be routed again. A cell with two outputs
+    # is resized once.
+    if driver.getName().replace("\\", "") in over_drivers and driver.getName() not in resized_cells \
+            and driver.findITerm("CLK") is None and not strong_buffer.match(driver.getMaster().getName()):
         stronger = stronger_master(driver.getMaster())
     if stronger is not None:
         print(f"eco_paths: {driver.getName()} {driver.getMaster().getName()} to {stronger.getName()}")
         if not driver.swapMaster(stronger):
             sys.exit(f"eco_paths: cannot resize {driver.getName()}")
         mark(driver)
+        resized_cells.add(driver.getName())
         resized += 1
 
     # Any other driver but a strong buffer, an SRAM read port above all,
