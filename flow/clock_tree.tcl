@@ -311,13 +311,12 @@ foreach iterm $macro_clock_pins {
     }
   }
 
-  # A write-only port votes by the registers that drive its inputs, which
-  # stand up to three cells back (input buffer, repair buffer, mux)
+  # A write-only port votes by the registers that drive its inputs
   if {[dict size $votes] == 0} {
     foreach pin [$inst getITerms] {
       set pin_name [[$pin getMTerm] getName]
       if {[regexp "^(din|addr|wmask)${port}\\\[|^(csb|web)${port}\$" $pin_name] && [$pin getNet] ne "NULL"} {
-        foreach name [write_register_clocks [$pin getNet] 3] {
+        foreach name [write_register_clocks [$pin getNet] 1] {
           dict incr votes $name
         }
       }
