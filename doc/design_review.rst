@@ -360,6 +360,72 @@ reviewer who had no part in it, gave rows D1 to D10.
        built.
      - make clock-gate-regions on the placed database (runs/cts08)
 
+A third review, of the closure changes after runs/signoff18 (far macro
+clock pins buffered beside their leaf, signal global routing without the
+trunk obstructions, weak ECO drivers resized), read against the
+runs/signoff19 layout by a reviewer who had no part in them, gave rows E1
+to E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The write-port vote moved no port: every write-only macro port
+       still reported no registers and took the nearest leaf, because the
+       write registers stand three cells behind the macro pin (input
+       buffer, repair buffer, mux) and the vote looked one cell back.
+     - minor
+     - None kept. A vote three cells back (commit dc1362d) hung the
+       cstate and posterior write ports on leaves of their write registers
+       up to about 1,000 um from the pins, which came out at 0.80 to
+       1.45 ns at ss (runs/signoff21), so it was reverted. Write ports take
+       the nearest free leaf, and one far from it gets a clkbuf_16.
+     - clock stage log, one line per macro port with its leaf and vote
+       count; scripts/clock_transition.py on the final layout
+   * - E2
+     - The clkbuf_16 macro buffer had no layout of its own; its 0.379 ns
+       came from swapping cells in the timer on the clkbuf_8 layout, 21 ps
+       under the limit.
+     - major
+     - None in the code; the figure is taken from a clean-checkout run.
+     - scripts/clock_transition.py on runs/signoff20 and runs/signoff21
+   * - E3
+     - Resizing a register moves its clock pin, so its leaf net was routed
+       again in the ECO rounds (16 leaf nets in the first round of
+       runs/signoff19, none in runs/signoff18).
+     - major
+     - Registers are not resized; they keep the buffer at their pin
+       (commit ae2010c).
+     - the ECO log's count of clock leaf nets routed again; the clocks
+       check at tt
+   * - E4
+     - A driver resized in the last ECO round raises the load on its own
+       input nets (o21ai_0 to o21ai_2: 1.71 to 4.85 fF at ss), and no round
+       follows to see them.
+     - minor
+     - None: the last round of runs/signoff19 resized nothing. The
+       sign-off's electrical check would show such a pin.
+     - electrical check of the full sign-off
+   * - E5
+     - A cell listed on two outputs (a full adder's SUM and COUT) would be
+       resized twice in one round.
+     - minor
+     - Each cell is resized at most once a round (commit ae2010c).
+     - none beyond the code; no such cell was listed in runs/signoff19
+   * - E6
+     - The macro clock buffer always stood east of its leaf buffer, up to
+       29 um further from a pin to the west.
+     - minor
+     - It stands on the side of the leaf buffer that faces the pin (commit
+       ae2010c).
+     - scripts/clock_transition.py on the final layout
+
 2 State of the covering tests
 =============================
 

@@ -460,8 +460,11 @@ two sites free on each side.
 
 The macro clock pins are taken off before the builder runs and hung, port by
 port, on the free leaf that clocks most registers on that port's read data.
-A write-only port takes the free leaf of the registers that drive its
-inputs, and a port with neither takes the nearest free leaf. A macro clock
+A write-only port or an unused one takes the nearest free leaf. (The flow
+also votes a write port by the registers one cell behind its inputs, but
+every macro input has an input buffer, so that vote finds none. Voting
+three cells back hung the cstate and posterior write ports on leaves of
+their write registers up to about 1,000 um away, and was withdrawn.) A macro clock
 pin more than 250 um from its leaf buffer gets a clkbuf_16 of its own
 beside that leaf buffer, so that the wire to the macro, up to 800 um, does
 not load the leaf's registers.

@@ -70,3 +70,5 @@ signoff18,make signoff from a clean checkout of cdd955f moved to 1269377 before 
 cts08,trial t2 under make on the four-gate placement (trunk stage stopped on its own check: 4 met3 spacing violations between two delay cells' nets placed on one spot; one left with later cells 10 um apart; led to CTS_CELL_PADDING),,,,0,4,
 cts08,trial t3 from the signoff17 4_3 database with the entry chain and the north/south/west branches through the lane region (5_2 trunks: 218 routed, 0 violations; clock_transition --trunks worst 0.285 ns; trunk wire in the channel east of the cstate macros 784 um against 1995 um),,,,0,0,
 signoff19,make signoff from a clean checkout of 98a42e2 (global routing without trunk obstructions; far macro clock pins on a clkbuf_8 beside their leaf; ECO resizes weak drivers; eight threads; every sign-off item passed apart from three stale pending rows; clock_transition failed on 7 macro clock pins at up to 0.522 ns),0.413,0.000,0.010,0,0,480920
+signoff20,make signoff from a clean checkout of 2c66b45 (clkbuf_16 macro clock buffers; stopped in ECO round 2 by 4 met1 spacing violations against held nets; 6_3_eco extracted),0.366,0.000,0.030,0,4,
+signoff21,make signoff from a clean checkout of dc1362d (write ports voted three cells back; registers not resized; stopped in ECO round 3; macro write clock pins 0.80 to 1.45 ns at ss; 6_4_eco extracted),-0.077,-0.126,0.010,0,0,
