@@ -332,8 +332,10 @@ reviewer who had no part in it, gave rows D1 to D10.
        registers, because a write port hangs on the nearest leaf and a
        buffer beside a far pin adds 0.33 ns.
      - major
-     - Only an unused port's clock gets a buffer; write ports hang on the
-       nearest leaf as before. Voting on write-side drivers is not built.
+     - Write ports hang on the nearest leaf, and every macro clock pin
+       more than 250 um from its leaf buffer gets a clkbuf_16 beside that
+       buffer (runs/signoff19, E1, E2). Voting on the write registers was
+       tried and withdrawn (runs/signoff21).
      - hold at ff and setup at ss on macro pins in the sign-off's slack
        check (runs/signoff18)
    * - D8
@@ -394,7 +396,7 @@ to E6.
        under the limit.
      - major
      - None in the code; the figure is taken from a clean-checkout run.
-     - scripts/clock_transition.py on runs/signoff20 and runs/signoff21
+     - scripts/clock_transition.py on runs/signoff22
    * - E3
      - Resizing a register moves its clock pin, so its leaf net was routed
        again in the ECO rounds (16 leaf nets in the first round of

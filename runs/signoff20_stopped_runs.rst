@@ -31,7 +31,11 @@ markers, with their stored guides, and routed again was tried on the same
 6_4_paths database at the same thread count. It reproduced the 4 markers,
 released the 2 nets and then stopped on ``[ERROR DRT-0218] Guide is not
 connected to design for net net1025``, as the releases of runs/cts05 did.
-It was not kept.
+A second pass gave the released nets a fresh global route with every
+other net special (as the flow does for held nets beside new diodes)
+and cleared the pin access before routing again; it stopped on the same
+error for both nets. Neither was kept, so an ECO round still fails when
+its detailed route leaves a violation against a held net.
 
 signoff21: write ports on their registers' leaves
 =================================================

@@ -207,12 +207,12 @@ build/flow and reruns only when the content of its inputs changes:
 | `make synth` | synthesis |
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
-| `make clock-tree` | macro clock pins off the tree, clock gates at their clusters, the registers shared out by region onto taps, the builder's trees below each region and each gate, macro clock pins on their read registers' leaves, an entry chain, root and one branch per region placed by script with equal stage counts, heavy tree nets shared among cloned drivers, regions and gates balanced with delay cells, repair of setup and hold against the tree, the trunk rule; reports/clock_regions.rpt (arrival and skew by region at ss and ff) |
+| `make clock-tree` | macro clock pins off the tree, clock gates at their clusters, the registers shared out by region onto taps, the builder's trees below each region and each gate, macro clock pins on their read registers' leaves (or the nearest leaf) with a clkbuf_16 beside the leaf buffer for a pin over 250 um away, an entry chain, root and one branch per region placed by script with equal stage counts, heavy tree nets shared among cloned drivers, regions and gates balanced with delay cells, repair of setup and hold against the tree, the trunk rule; reports/clock_regions.rpt (arrival and skew by region at ss and ff) |
 | `make trunks` | the nets above the leaf buffers routed alone on met3 and met4 at twice the minimum width and spacing, their antennas repaired with diodes beside their sinks, their cells fixed and a digest of their wires written; scripts/clock_routing.py and scripts/clock_transition.py --trunks must pass on the result |
 | `make clock-gate-regions` | each clock gate with the regions of its registers, on the placed database (or CLOCK_GATE_DB) |
-| `make route` | global routing around the held trunks, repair, antenna repair, detailed routing with up to three rounds of diodes, four ECO rounds (clock wires kept out), fill; each stage checks the trunk wires against the digest |
+| `make route` | global routing with the trunks held, repair, antenna repair, detailed routing with up to three rounds of diodes, four ECO rounds (clock wires kept out), fill; each stage checks the trunk wires against the digest |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | four ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns or 95% of its capacitance limit at ss), legalized, and only the touched nets routed again (runs/route12, runs/signoff10, runs/signoff14) |
+| `make eco` | four ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns or 95% of its capacitance limit at ss), the next size for a logic driver listed at its own pin, legalized, and only the touched nets routed again with the trunks as obstructions (runs/route12, runs/signoff10, runs/signoff14, runs/signoff19) |
 | `make eco-reports` | the same reports on the result of the last ECO round |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
