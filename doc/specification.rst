@@ -506,7 +506,7 @@ Clock-net transition at ss (clock_transition.py)  0 of 8,799 pins     18 of 8,75
 Trunk wire off met3 and met4 (clock_routing.py)   none                888 pieces          none
 ================================================  ==================  ==================  ==========
 
-The core_clk tree of runs/signoff18 is listed below by level, as
+The core_clk tree of runs/signoff22 is listed below by level, as
 scripts/clock_tree_report.py prints it from the routed database: the cells
 N stages from the pin, their nets, the register and macro clock pins on
 those nets, the routed wire by layer and the rising arrival at ss on the
@@ -517,18 +517,19 @@ met3 and met4.
 Level  Cells                                                                        Nets  Registers  Macros  met1 um  met2 um  met3 um  met4 um  Arrival min ns  Arrival max ns
 =====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 0      clock pin 1                                                                     1          0       0      0.0      0.0      1.1     28.6           0.072           0.072
-1      clkbuf_16 1                                                                     1          0       0      0.0      0.0    339.7    478.7           0.445           0.445
-2      clkbuf_16 1                                                                     1          0       0      0.0      0.0    234.8    550.8           0.878           0.878
-3      clkbuf_16 1                                                                     1          0       0      0.0      0.0     81.1     41.7           1.301           1.302
-4      clkbuf_16 13                                                                   13          0       0      0.0      0.0   1564.3   1592.2           1.576           1.750
-5      clkbuf_16 6, clkdlybuf4s25_2 3, clkdlybuf4s50_2 4                              13          0       0      0.0      0.0   2113.4   1239.0           1.776           2.619
-6      clkbuf_16 12, clkbuf_2 2, clkdlybuf4s18_2 1, clkdlybuf4s25_2 1, sdlclkp_4 2    18          0       0      0.0      0.0   7068.5   3814.4           1.979           3.041
-7      clkbuf_16 13, clkdlybuf4s25_2 2, sdlclkp_4 20                                  35          0       0      0.0      0.0   3837.0   1721.2           2.358           3.359
-8      clkbuf_16 40, clkbuf_2 2, clkdlybuf4s18_2 3, clkdlybuf4s50_2 1                 46          1       0    225.8    174.1   6241.5   5119.6           2.921           3.698
-9      clkbuf_16 180, sdlclkp_4 2                                                    182       1243       1   9169.0   9450.6  11841.6   7852.3           3.223           3.998
-10     clkbuf_16 378                                                                 378       3230      13  20922.3  17625.4   5592.5   3591.5           3.513           4.142
-11     clkbuf_16 150, clkbuf_8 4                                                     154       2398       6  15726.5  10504.3    406.2     58.3           3.777           4.400
-All                                                                                  843       6872      20  46043.6  37754.4  39321.6  26088.3
+1      clkbuf_16 1                                                                     1          0       0      0.0      0.0    339.7    478.7           0.456           0.456
+2      clkbuf_16 1                                                                     1          0       0      0.0      0.0    234.8    550.8           0.903           0.903
+3      clkbuf_16 1                                                                     1          0       0      0.0      0.0     63.2     52.4           1.330           1.331
+4      clkbuf_16 13                                                                   13          0       0      0.0      0.0   1545.4   1568.2           1.606           1.790
+5      clkbuf_16 6, clkdlybuf4s25_2 3, clkdlybuf4s50_2 4                              13          0       0      0.0      0.0   2124.7   1231.5           1.806           2.656
+6      clkbuf_16 12, clkbuf_2 2, clkdlybuf4s18_2 1, clkdlybuf4s25_2 1, sdlclkp_4 2    18          0       0      0.0      0.0   7063.7   3815.6           2.010           3.063
+7      clkbuf_16 13, clkdlybuf4s25_2 2, sdlclkp_4 20                                  35          0       0      0.0      0.0   3777.3   1639.6           2.378           3.382
+8      clkbuf_16 39, clkbuf_2 1, clkdlybuf4s18_2 4, clkdlybuf4s50_2 1                 45          1       0    221.6    175.1   6276.6   5024.6           2.966           3.731
+9      clkbuf_16 179, sdlclkp_4 2                                                    181       1243       1   9170.1   9835.3  11885.1   7621.8           3.270           4.029
+10     clkbuf_16 373                                                                 373       3230       3  19645.0  16208.4   4229.6   2841.9           3.560           4.158
+11     clkbuf_16 163                                                                 163       2398      15  18360.7  13421.4    796.9     42.4           3.823           4.371
+12     clkbuf_16 1                                                                     1          0       1    376.4     15.8     18.9      2.7           4.449           4.449
+All                                                                                  846       6872      20  47773.7  39656.0  38357.1  24898.6
 =====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 
 The insertion delay misses the plan's 3 ns. A clkbuf_16 takes 0.3 to
