@@ -432,10 +432,9 @@ to E6.
 =============================
 
 The state of each covering test or run is listed below. The full sign-off
-figures come from runs/signoff14 (commit a3c31a4, layout of 960542a,
-release 1.1), which ended in SIGNOFF PASS, from runs/signoff08 where so
-marked, and for the clock rows from runs/signoff18 (commit 1269377), the
-clean-checkout run of the designed clock top.
+figures come from runs/signoff22 (commit 4b1d28e, release 1.2), which ended
+in SIGNOFF PASS with every project check passing, from runs/signoff14
+(release 1.1) or runs/signoff08 where so marked.
 
 === =======================================================================
 ID  State
@@ -480,47 +479,58 @@ L1  the flow's extracted view agrees with the sign-off's (runs/route07),
     routed; the electrical check passes at every corner in both modes
     (runs/route12, runs/signoff14); the rounds' own checks missed shorts
     against held nets once (runs/signoff09)
-L2  scripts/clock_transition.py passes on runs/signoff18: 0 of 8,799 clock
-    pins over 0.40 ns at ss, worst 0.352 ns; on the trunks alone at the
+L2  scripts/clock_transition.py passes on runs/signoff22: 0 of 8,802 clock
+    pins over 0.40 ns at ss, worst 0.385 ns; on the trunks alone at the
     trunk stage 0.285 ns; release 1.1 (runs/signoff14) fails it with 18
     pins on 3 nets, worst 0.583 ns
 L3  the root stands at the lane centre with a designed top (runs/cts08);
-    scripts/clock_routing.py passes on runs/signoff18, with every trunk
+    scripts/clock_routing.py passes on runs/signoff22, with every trunk
     routed at the trunk stage and held since (release 1.1: 888 pieces and
-    vias off met3 and met4); hold passes at every corner in the flow's
-    extracted reports of runs/signoff18 (+0.009 ns at ff)
+    vias off met3 and met4); hold passes at every corner in the sign-off
+    of runs/signoff22 (+0.012 ns at ff)
 L4  the LEF abstract check and the Liberty check pass on the runs/signoff14
     views, and the sign-off's rebuilt check on the committed ones; every
     hand-off SDC is read by a bare sta without error
-L5  specification section 12 gives the runs/signoff18 figures against
+L5  specification section 12 gives the runs/signoff22 figures against
     those of runs/signoff14, with its tree table by level, and names each
     miss
 L6  scripts/scan_enable.py passes: 7,009 pins, worst 0.645 ns, delay
     7.27 ns against 23.2 ns (runs/signoff14)
-C1  every trunk at or under 0.40 ns: 0.285 ns at the trunk stage, 0.352 ns
-    worst clock pin on the final layout (runs/signoff18)
+C1  every trunk at or under 0.40 ns: 0.285 ns at the trunk stage, 0.385 ns
+    worst clock pin on the final layout (runs/signoff22)
 C2  regions balanced to within 0.13 ns of the latest region's mean on
-    estimated wires (reports/clock_regions.rpt of runs/signoff18, means
-    4.357 to 4.468 ns); skew between registers that exchange data on the
-    final layout 0.589 ns against the plan's 0.3 ns
+    estimated wires (reports/clock_regions.rpt of runs/signoff22, means
+    4.396 to 4.467 ns); skew between registers that exchange data on the
+    final layout 0.624 ns (runs/signoff22) against the plan's 0.3 ns
 C3  no clock pin over 0.40 ns on the final layout; the resize of a leaf
     buffer is not built (D8)
-D1  the figures of the documents come from runs/signoff18
+D1  the figures of the documents come from runs/signoff22
 D2  reference fixed before balancing, nearest cell chosen, cells before all
     clones (runs/cts08); overshoots stay, as the log of the clock stage
     shows
-D3  open: 0.589 ns on the final layout (runs/signoff18), plan figure
+D3  open: 0.624 ns on the final layout (runs/signoff22), plan figure
 D4  closed without change: on the routed layout the trunks carry their
     estimated load again (runs/cts07); the west band's registers capture
     0.1 ns early against the lane's on the worst path, where the derates
     cost 0.4 ns more (runs/signoff18)
-D5  open: 3.41 to 4.14 ns on the final layout, plan figure about 3 ns
-D6  passes: worst clock pin 0.352 ns (runs/signoff18)
-D7  partly: write ports on the nearest leaf, unused ports buffered; macro
-    pins 3.66 to 4.40 ns against registers 3.41 to 4.14 ns (runs/signoff18)
+D5  open: 3.47 to 4.16 ns on the final layout (runs/signoff22), plan
+    figure about 3 ns
+D6  passes: worst clock pin 0.385 ns (runs/signoff22)
+D7  partly: write ports on the nearest leaf, far macro pins on a clkbuf_16;
+    macro pins 3.84 to 4.45 ns against registers 3.47 to 4.16 ns, setup
+    and hold pass at every corner (runs/signoff22)
 D8  open, not built
 D9  the digest check fails on a clkbuf_16 swapped for a clkbuf_8 in MX
     orientation (runs/cts08)
 D10 make clock-gate-regions: no gate clocks registers in regions that
     macros separate (runs/excerpts/clock_gate_regions.txt)
+E1  withdrawn: the three-cell vote gave write-port clock pins up to
+    1.45 ns (runs/signoff21); write ports take the nearest free leaf
+E2  passes: worst macro clock pin 0.385 ns with clkbuf_16 (runs/signoff22),
+    0.522 ns with clkbuf_8 (runs/signoff19)
+E3  no clock leaf net routed again in any ECO round of runs/signoff22
+    (16 in the first round of runs/signoff19)
+E4  open, not built; the last round of runs/signoff22 resized no driver
+E5  built; no such cell listed in runs/signoff22
+E6  built (runs/signoff22)
 === =======================================================================

@@ -485,24 +485,25 @@ channel east of cstate1 round cstate1 (runs/signoff18). cfg_clk has a small tree
 the register port, behind one entry buffer, and its nets above the leaves
 are trunks too.
 
-The figures of the routed layout of runs/signoff18 (commit 1269377) are
-listed below, at ss_100C_1v60 on the extracted wires without derates
-(scripts/physical_figures.py), with the sign-off's clocks check and the
-project's clock scripts, against the layout of release 1.1 (runs/signoff14).
+The figures of the routed layout of runs/signoff22 (commit 4b1d28e,
+release 1.2) are listed below, at ss_100C_1v60 on the extracted wires
+without derates (scripts/physical_figures.py), with the sign-off's clocks
+check and the project's clock scripts, against the layout of release 1.1
+(runs/signoff14).
 
 ================================================  ==================  ==================  ==========
-Figure                                            runs/signoff18      runs/signoff14      Plan
+Figure                                            runs/signoff22      runs/signoff14      Plan
 ================================================  ==================  ==================  ==========
-core_clk levels from the pin                      12                  14
-core_clk insertion delay, registers               3.41 to 4.14 ns,    4.04 to 5.00 ns,    about 3 ns
-                                                  mean 3.94 ns        mean 4.51 ns
-core_clk insertion delay, macro clock pins        3.66 to 4.40 ns     4.48 to 4.74 ns     balanced
-Worst skew, registers that exchange data          0.589 ns            0.645 ns            0.3 ns
-Port registers against their mean (clocks check)  0.213 ns, pass      0.460 ns, pass      0.5 ns
-Clock-pin transition at tt (clocks check)         151 ps on 4 pins    139 ps, pass        150 ps
-Clock-net transition at ss (clock_transition.py)  0 of 8,799 pins     18 of 8,753 pins    0.40 ns
+core_clk levels from the pin                      13                  14
+core_clk insertion delay, registers               3.47 to 4.16 ns,    4.04 to 5.00 ns,    about 3 ns
+                                                  mean 3.97 ns        mean 4.51 ns
+core_clk insertion delay, macro clock pins        3.84 to 4.45 ns     4.48 to 4.74 ns     balanced
+Worst skew, registers that exchange data          0.624 ns            0.645 ns            0.3 ns
+Port registers against their mean (clocks check)  0.195 ns, pass      0.460 ns, pass      0.5 ns
+Clock-pin transition at tt (clocks check)         147.8 ps, pass      139 ps, pass        150 ps
+Clock-net transition at ss (clock_transition.py)  0 of 8,802 pins     18 of 8,753 pins    0.40 ns
                                                   over, worst         over, worst
-                                                  0.352 ns            0.583 ns
+                                                  0.385 ns            0.583 ns
 Trunk wire off met3 and met4 (clock_routing.py)   none                888 pieces          none
 ================================================  ==================  ==================  ==========
 
@@ -541,9 +542,8 @@ the plan's 0.3 ns: the builder's trees spread their own registers by up to
 0.6 ns in the lane region, and the clone pass moves drivers after the
 builder has balanced them. Port budgets count from the mean clock arrival
 at the registers, so the insertion delay from the pin does not consume
-them. The clock-pin slew at tt misses 150 ps by 1.2 ps on four registers
-whose leaf also carries post1's write-port clock pin, about 570 um away on the
-far side of the macro (signoff/pending).
+them. Level 12 holds only the clkbuf_16 of one macro clock pin, whose leaf
+buffer is on level 11.
 
 
 13 Timing

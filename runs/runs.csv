@@ -72,3 +72,5 @@ cts08,trial t3 from the signoff17 4_3 database with the entry chain and the nort
 signoff19,make signoff from a clean checkout of 98a42e2 (global routing without trunk obstructions; far macro clock pins on a clkbuf_8 beside their leaf; ECO resizes weak drivers; eight threads; every sign-off item passed apart from three stale pending rows; clock_transition failed on 7 macro clock pins at up to 0.522 ns),0.413,0.000,0.010,0,0,480920
 signoff20,make signoff from a clean checkout of 2c66b45 (clkbuf_16 macro clock buffers; stopped in ECO round 2 by 4 met1 spacing violations against held nets; 6_3_eco extracted),0.366,0.000,0.030,0,4,
 signoff21,make signoff from a clean checkout of dc1362d (write ports voted three cells back; registers not resized; stopped in ECO round 3; macro write clock pins 0.80 to 1.45 ns at ss; 6_4_eco extracted),-0.077,-0.126,0.010,0,0,
+signoff22,make signoff from a clean checkout of 4b1d28e (designed clock top; trunks routed first and held; signal global routing without trunk obstructions; far macro clock pins on a clkbuf_16 beside their leaf; ECO resizes weak logic drivers; eight threads; SIGNOFF PASS 30 passed; every own check passes),0.406,0.000,0.012,0,0,481430
+release03,signoff run --release on the runs/signoff22 build at commit ee7a932 (release 1.2; make rebuilt no stage at ee7a932; SIGNOFF PASS 31 passed; record 17 of 17 and rebuilt 3 of 3),0.406,0.000,0.012,0,0,481430

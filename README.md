@@ -9,113 +9,93 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block, signal wires on met1 to met4 (runs/signoff18 layout, commit 1269377)](runs/figures/final_routed.png)
+![Routed block, signal wires on met1 to met4 (runs/signoff22 layout, commit 4b1d28e)](runs/figures/final_routed.png)
 
 ## Status
 
-Release 1.1 is commit e92c403 (runs/release02) and stays the released
-design. From a clean checkout with an empty build folder, `make signoff`
-ended in SIGNOFF PASS with 30 checks passed, in both modes at every corner,
-and `signoff run --release` on the same build in SIGNOFF PASS with 31
-passed. It is **not signed off**, because two of the project's own checks
-fail on it: clock_routing (888 clock trunk pieces and vias off met3 and
-met4) and clock_transition (18 clock pins on 3 snapshot clock nets over
-0.40 ns at ss).
+Release 1.2 is commit ee7a932, tagged release-1.2 (runs/release03), and
+it is **signed off**. From a clean checkout with an empty build folder,
+`make signoff` ended in SIGNOFF PASS with 30 checks passed, in both modes
+at every corner, every one of the project's own checks passed, and
+`signoff run signoff/addax_ldpc.toml --release` on the same build ended in
+SIGNOFF PASS with 31 passed. signoff/pending is empty.
 
-The head of the repository replaces the clock distribution: four snapshot
+Release 1.2 replaces the clock distribution of release 1.1: four snapshot
 clock gates, one per region of their registers (RTL freeze section below),
-a clock top designed by script over one builder tree per region, and the
-nets above the leaf buffers routed first, alone, on met3 and met4 at twice
-the minimum width and spacing, and held by every later stage
-(specification, section 12; runs/cts07 and runs/cts08). Its clean-checkout
-run, runs/signoff18 (commit 1269377), passes both clock checks: no trunk
-wire off met3 and met4, and no clock pin over 0.40 ns at ss (worst
-0.352 ns). The sign-off command ended in SIGNOFF FAIL with 26 checks
-passed: setup at ss misses by 0.294 ns on two endpoints, the clock-pin slew
-at tt is 151 ps on 4 pins against 150 ps, 6 pins are over the 0.75 ns
-transition limit at ss, and the rebuilt check failed only on the release's
-hand-off views, which are now replaced (rebuilt then passed 3 of 3 on the
-same build). The layout of runs/signoff18 is therefore **not signed off**
-either, and no release was made from it. The three misses stand in
-signoff/pending with their causes.
+a clock top designed by script over one builder tree per region, the nets
+above the leaf buffers routed first, alone, on met3 and met4 at twice the
+minimum width and spacing and held by every later stage, and a clkbuf_16
+for every macro clock pin far from its leaf (specification, section 12;
+runs/cts07, runs/cts08, runs/signoff19, runs/signoff22). It closes the two
+clock targets that release 1.1 missed.
 
-handoff/ holds the views of the runs/signoff18 layout and runs/signoff.csv
-its recorded figures, so that a run of the head at six threads, as
-runs/signoff18 ran, rebuilds what is committed.
+The table gives the targets against runs/signoff22 (commit 4b1d28e, the
+layout of release 1.2) and runs/signoff14 (the layout of release 1.1).
 
-The table gives the targets against runs/signoff18 (commit 1269377, the
-head's flow) and runs/signoff14 (commit a3c31a4, layout of 960542a), whose
-figures the release run runs/release02 repeated figure for figure.
-
-| Target | Limit | runs/signoff18 | runs/signoff14 (release 1.1) |
+| Target | Limit | runs/signoff22 (release 1.2) | runs/signoff14 (release 1.1) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** (26 passed; slack, clocks, electrical; rebuilt on the old views) | **SIGNOFF PASS** (30 passed) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | **SIGNOFF PASS** (30 passed) |
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
 | Line and branch coverage | 90% each | 99.6% / 99.3% | 99.6% / 99.3% |
 | Mutants, all modules / control | 85% / 70% | 90% / 85% | 90% / 85% |
 | Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
 | Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | **-0.294 ns** (2 endpoints) | +0.119 ns |
-| Hold at ss / tt / ff | 0 ns | +0.116 / +0.054 / +0.010 ns | +0.248 / +0.088 / +0.027 ns |
-| Port skew (with macros) | 0.5 ns | 0.213 ns | 0.460 ns |
-| Clock-pin transition at tt | 150 ps | **151 ps** (4 pins over) | 139 ps |
-| Max transition, data nets | 0.75 ns | **6 pins over at ss** (worst 1.334 ns) | pass at every corner |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | pass (worst 0.352 ns) | **18 pins on 3 nets over at ss** (worst 0.583 ns) |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.406 ns | +0.119 ns |
+| Hold at ss / tt / ff | 0 ns | +0.110 / +0.057 / +0.012 ns | +0.248 / +0.088 / +0.027 ns |
+| Port skew (with macros) | 0.5 ns | 0.195 ns | 0.460 ns |
+| Clock-pin transition at tt | 150 ps | 147.8 ps | 139 ps |
+| Max transition, data nets | 0.75 ns | pass at every corner | pass at every corner |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | pass (worst 0.385 ns) | **18 pins on 3 nets over at ss** (worst 0.583 ns) |
 | Capacitance | Liberty | pass at every corner | pass at every corner |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
-| Power on the bench workload | | 134.1 mW | 133.6 mW |
+| Power on the bench workload | | 134.2 mW | 133.6 mW |
 | Starting utilization | 45% | 44.69% | 44.71% |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
 | Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | pass (0 pieces) | **fails: 888 pieces and vias** |
-| core_clk insertion delay at ss (plan) | about 3 ns | 3.410 to 4.142 ns, mean 3.935 ns | 4.042 to 5.000 ns, mean 4.506 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.589 ns worst | 0.645 ns worst |
+| core_clk insertion delay at ss (plan) | about 3 ns | 3.473 to 4.163 ns, mean 3.970 ns | 4.042 to 5.000 ns, mean 4.506 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.624 ns worst | 0.645 ns worst |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.625 ns; 7.82 ns against 23.2 ns) | pass (0.645 ns; 7.27 ns against 23.2 ns) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.637 ns; 7.25 ns against 23.1 ns) | pass (0.645 ns; 7.27 ns against 23.2 ns) |
 | Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (704 arcs, worst 4.6 ps) | pass |
 
 Coverage and mutant percentages are the sign-off report's figures.
-runs/excerpts/signoff18.txt holds the verdict lines, the own checks'
-summaries and the flow's reports after each ECO round of runs/signoff18,
-and runs/excerpts/signoff14.txt those of the release layout. The figures
-of earlier layouts are in runs/signoff03 to runs/signoff16.
+runs/excerpts/signoff22.txt holds the verdict lines, the own checks'
+summaries and the flow's reports after each ECO round of runs/signoff22,
+and runs/excerpts/release03.txt those of the release run. The figures of
+earlier layouts are in runs/signoff03 to runs/signoff21.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e92c403, tagged release-1.1 (runs/release02). A
-clean checkout of it with an empty build folder ran `make signoff` and then
-`signoff run signoff/addax_ldpc.toml --release` on the same build. The
-verdicts were SIGNOFF PASS with 30 checks passed, and under the release
-bars SIGNOFF PASS with 31 passed (record included). The run rebuilt the
-layout of runs/signoff14 byte for byte, so the figures of the runs/signoff14
-column above are the release's figures, and the committed hand-off views
-passed the rebuilt check. runs/excerpts/release02.txt holds the verdict
-lines and the own checks' summaries.
+Release 1.2 is commit ee7a932, tagged release-1.2 (runs/release03). A
+fresh clone of commit 4b1d28e with an empty build folder ran the flow to
+the hand-off views, took those views into its handoff/, and ran `make
+signoff` (runs/signoff22). Commit
+ee7a932 adds that run's hand-off views and runs/signoff.csv and differs
+from 4b1d28e only in documents and run records; with the clone moved to
+it, make rebuilt no stage, and `signoff run signoff/addax_ldpc.toml
+--release` on the same build ended in SIGNOFF PASS with 31 checks passed,
+record and rebuilt included. The project's own checks passed on that
+build.
 
-**The release is not signed off.** Every check of the sign-off command
-passes: function, equivalence, timing in both modes at every corner with
-the aging derate, port budgets and skew, clock-pin slew, transition and
-capacitance, antenna, parasitics, routing, DRC, LVS, the power grid and
-IR, and the hand-off views. So do the project's scan shift, four-state,
-SDC derate, scan-enable and hand-off view checks. Two targets of the
-specification that the command does not measure are missed, each with its
-row in signoff/pending:
+**Release 1.2 is signed off.** Every check of the sign-off command passes:
+function, coverage and mutants, equivalence, clock-domain crossings,
+timing in both modes at every corner with the aging derate, port budgets
+and skew, clock-pin slew, transition and capacitance, antenna, parasitics,
+routing, DRC, LVS, the power grid and IR, the goals and the hand-off
+views. So does every project check: scan shift through all eight chains,
+four-state reset, SDC derates, the scan-enable tree, the clock trunk rule
+and layers (scripts/clock_routing.py), every clock pin within 0.40 ns at
+ss (scripts/clock_transition.py), and the LEF abstract and Liberty models
+against the layout. Timing and IR figures that involve the SRAMs rest on
+their typical-only models and are estimates.
 
-- clock routing: 888 trunk pieces and vias off met3 and met4
-  (scripts/clock_routing.py), mostly met1 and met2 hops and via stacks a
-  few um past the 2 um pin access, and a third on the trunks that the
-  antenna repairs route again on signal layers;
-- clock nets: 18 pins on 3 snapshot clock nets over 0.40 ns at ss
-  (scripts/clock_transition.py, worst 0.583 ns), where the tree builder
-  joined leaves on both sides of cstate1 and the antenna repair moved one
-  trunk to met1 and met2.
-
-Release 1.0 was commit 3741602 (runs/release01), the layout of
-runs/signoff08. Its verdicts were SIGNOFF OPEN and, under the release
-bars, SIGNOFF FAIL on electrical (261 transition and 7 capacitance pins at
-ss), with the same two clock misses and a scan-enable miss. Release 1.1
-closes electrical and scan enable.
+Release 1.1 was commit e92c403 (runs/release02), the layout of
+runs/signoff14. It passed the sign-off command but missed the clock
+routing rule (888 trunk pieces off met3 and met4) and the 0.40 ns clock
+limit (18 pins, worst 0.583 ns). Release 1.0 was commit 3741602
+(runs/release01).
 
 ## RTL freeze
 
@@ -143,32 +123,34 @@ makes it four gates behind the clock_gate wrapper, one for each register
 group, with the same enable and test enable. The model's checks, the bench
 (frame 10,924 and iteration 517 cycles, as before), coverage, the mutant
 draw and its verdicts and the flow through placement (eight chains) gave
-the same results before and after it; equivalence and the scan shift ran
-on the layout of runs/signoff18. make clock-gate-regions lists every gate
-with the regions of its registers (runs/excerpts/clock_gate_regions.txt).
+the same results before and after it; equivalence and the scan shift
+passed on the layouts of runs/signoff18 and runs/signoff22. make
+clock-gate-regions lists every gate with the regions of its registers
+(runs/excerpts/clock_gate_regions.txt).
 
 ## Known misses
 
-- Setup at ss on runs/signoff18: -0.294 ns on two snapshot pack registers
-  in the west band, launched in the lane region. One net of the path, from
-  the channel east of cstate1 into the cstate strip, was planned round
-  cstate1 by global routing, which takes the held trunks as obstructions.
-  On the same placement without those obstructions (runs/cts08, trial t1)
-  it routed direct and setup stayed at +0.27 to +0.28 ns through three
-  ECO rounds whose own global routes took the trunks as obstructions; that
-  combination has not had a full run (signoff/pending).
-- Clock-pin slew at tt on runs/signoff18: 151 ps on 4 registers that share
-  a leaf with a posterior macro's write-port clock pin, 520 to 570 um away
-  on the far side of the macro. Only unused macro ports get a buffer of
-  their own (runs/cts08, signoff/pending).
-- Transition at ss on runs/signoff18: 6 pins over 0.75 ns (1.334 ns) on the
-  input of a buffer that the fourth and last ECO round added.
-- Clock tree against the plan: insertion delay 3.410 to 4.142 ns at ss
-  against about 3 ns, and 0.589 ns of skew between registers that exchange
-  data against 0.3 ns (runs/signoff18). Neither has a limit of its own.
+No target with a limit is missed. The following weaknesses are known:
+
+- Clock tree against the plan: insertion delay 3.473 to 4.163 ns at ss
+  against about 3 ns, and 0.624 ns of skew between registers that exchange
+  data against 0.3 ns (runs/signoff22). Neither has a limit of its own.
+- Small margins on runs/signoff22: hold at ff +12 ps, clock-pin slew at tt
+  147.8 ps against 150 ps, and the worst macro clock pin 0.385 ns against
+  0.40 ns (snap1's unused port 1, 800 um from its leaf buffer).
+- An ECO round stops when its detailed route leaves a violation against a
+  held net (runs/signoff20, 4 met1 spacing markers). Two passes that
+  released the named held nets stopped the router on DRT-0218, as in
+  runs/cts05, and were not kept.
+- Write-only macro ports take the nearest free leaf, not a leaf of their
+  write registers; a vote three cells back gave clock pins up to 1.45 ns
+  (runs/signoff21, design review E1).
 - A leaf buffer cannot be resized or split after routing, since the ECO
   rounds never touch clock nets and fail on any change to a trunk cell
   (design review D8).
+- A driver resized by the last ECO round raises the load on its own input
+  nets with no round after it (design review E4); in runs/signoff22 the
+  last round resized none.
 - The flow's timer leaves an SRAM read pin out of its capacitance
   violator list (runs/signoff14), so the flow reads the full pin list
   instead; the cause in the timer was not traced.
@@ -184,9 +166,9 @@ with the regions of its registers (runs/excerpts/clock_gate_regions.txt).
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff14 holds
-486,663 um2 of standard cells, antenna diodes and 292 ECO buffers
-included, besides the taps and the fill, at 48.6% of the core.
+36,000, so LANES stays 16. The layout of runs/signoff22 holds
+481,430 um2 of standard cells, antenna diodes and 212 ECO buffers
+included, besides the taps and the fill.
 
 ## Using it
 
