@@ -14,8 +14,9 @@ ff).
 ## Status
 
 Release 1.2 is commit ee7a932, tagged release-1.2 (runs/release03), and
-it is **signed off**. From a clean checkout with an empty build folder,
-`make signoff` ended in SIGNOFF PASS with 30 checks passed, in both modes
+it is **signed off**. From a clean checkout of 4b1d28e, whose flow inputs
+ee7a932 shares, with an empty build folder, `make signoff` ended in
+SIGNOFF PASS with 30 checks passed, in both modes
 at every corner, every one of the project's own checks passed, and
 `signoff run signoff/addax_ldpc.toml --release` on the same build ended in
 SIGNOFF PASS with 31 passed. signoff/pending is empty.
