@@ -74,3 +74,5 @@ signoff20,make signoff from a clean checkout of 2c66b45 (clkbuf_16 macro clock b
 signoff21,make signoff from a clean checkout of dc1362d (write ports voted three cells back; registers not resized; stopped in ECO round 3; macro write clock pins 0.80 to 1.45 ns at ss; 6_4_eco extracted),-0.077,-0.126,0.010,0,0,
 signoff22,make signoff from a clean checkout of 4b1d28e (designed clock top; trunks routed first and held; signal global routing without trunk obstructions; far macro clock pins on a clkbuf_16 beside their leaf; ECO resizes weak logic drivers; eight threads; SIGNOFF PASS 30 passed; every own check passes),0.406,0.000,0.012,0,0,481430
 release03,signoff run --release on the runs/signoff22 build at commit ee7a932 (release 1.2; make rebuilt no stage at ee7a932; SIGNOFF PASS 31 passed; record 17 of 17 and rebuilt 3 of 3),0.406,0.000,0.012,0,0,481430
+signoff19,trial of flow/eco_paths.py with driver resizing on the runs/signoff18 6_5_eco database and eco.tcl on the result at four threads (4 drivers resized; round routed with 0 violations; led to commit 98a42e2),,,,0,0,
+signoff20,trial of two eco.tcl passes releasing the held nets named by router markers on the runs/signoff20 6_4_paths database at eight threads (4 violations reproduced; both stopped on DRT-0218; not kept),,,,0,4,
