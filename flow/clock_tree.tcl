@@ -203,6 +203,93 @@ dict for {region tap} $taps {
 }
 
 # ----------------------------------------------------------------------------
+# Registers on the builder's upper nets
+# ----------------------------------------------------------------------------
+# A register that forms a cluster of its own is left on the net above the
+# leaf buffers, one stage early and on a long wire that also feeds up to
+# eight buffer inputs. Its clock pin came out at 155.8 ps at tt against 150
+# (runs/signoff23). Each such register moves down to the leaf whose buffer
+# stands nearest to it.
+proc register_load {iterm} {
+  set inst [$iterm getInst]
+  expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}
+}
+
+proc nearest_leaf {net x y} {
+  while 1 {
+    set buffers {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[clock_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[register_load $iterm]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 || ![llength $buffers]} {
+      return $net
+    }
+    set nearest ""
+    foreach buffer $buffers {
+      lassign [inst_centre $buffer] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set next [output_net $buffer]
+      }
+    }
+    set net $next
+  }
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![clock_buffer $inst] && ![string match *__sdlclkp_* $master]} {
+    continue
+  }
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[clock_buffer [$iterm getInst]]} {
+      lappend buffers [$iterm getInst]
+    } elseif {[register_load $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $buffers] || ![llength $registers]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [inst_centre [$iterm getInst]] x y
+    set nearest ""
+    foreach buffer $buffers {
+      lassign [inst_centre $buffer] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set leaf [nearest_leaf [output_net $buffer] $x $y]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $leaf
+    incr moved
+    puts "clock: [[$iterm getInst] getName] from [$net getName] to [$leaf getName]"
+  }
+}
+puts "clock: $moved registers moved from the builder's upper nets to leaves"
+
+# ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 # Each macro port joins the free leaf net that clocks most of the registers

@@ -81,7 +81,9 @@ set failed [catch {
   for {set pass 1} {$pass <= $::env(ROUTE_ANTENNA_PASSES)} {incr pass} {
     set diodes [diode_count $block]
     set trunk_cells [trunk_cell_states $block]
+    set untouched [free_dont_touch_nets $block]
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    restore_dont_touch_nets $untouched
     restore_trunk_cells $block $trunk_cells
     set added [expr {[diode_count $block] - $diodes}]
     puts "detail_route: antenna pass $pass, $added diodes"

@@ -674,7 +674,9 @@ proc repair_routed {block margin} {
   set diodes 0
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set locked [lock_cells_except $block {}]
+    set untouched [free_dont_touch_nets $block]
     set total [repair_antennas $::env(ROUTE_DIODE) -ratio_margin $margin -allow_congestion]
+    restore_dont_touch_nets $untouched
     unlock_cells $locked
     if {$pass > 1 && $total == $diodes} {
       break
@@ -803,7 +805,9 @@ if {[dict size $touched]} {
   for {set pass 1} {$pass <= $::env(ECO_ANTENNA_PASSES)} {incr pass} {
     set diodes [diode_count $block]
     set locked [lock_cells_except $block {}]
+    set untouched [free_dont_touch_nets $block]
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+    restore_dont_touch_nets $untouched
     unlock_cells $locked
     set added [expr {[diode_count $block] - $diodes}]
     puts "eco: antenna pass $pass after detailed routing, $added diodes"

@@ -5,10 +5,23 @@
 set_thread_count $::env(FLOW_THREADS)
 set pass $::env(ECO_METAL_PASS)
 
-# Pass 0 writes the release database as the DEF that every pass reads
+# Pass 0 writes the release database as the DEF that every pass reads, and
+# the names of its dont_touch cells and nets, which DEF does not carry
 if {$pass == 0} {
   read_db $::env(ECO_METAL_RELEASE)
   write_def $::env(ECO_METAL_DEF)
+  set stream [open [file join $::env(ECO_METAL_WORK) dont_touch.txt] w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      puts $stream [list inst [$inst getName]]
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      puts $stream [list net [$net getName]]
+    }
+  }
+  close $stream
   exit
 }
 
@@ -706,5 +719,19 @@ set final [file dirname $out]
 write_def $final/$::env(FLOW_DESIGN).def
 write_verilog $final/$::env(FLOW_DESIGN).v
 write_verilog -include_pwr_gnd $final/$::env(FLOW_DESIGN).pwr.v
+
+# The release's dont_touch marks, on the cells and nets that still stand
+set stream [open [file join $work dont_touch.txt]]
+set marked 0
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign $line kind name
+  set item [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$item ne "NULL"} {
+    $item setDoNotTouch 1
+    incr marked
+  }
+}
+close $stream
+puts "eco_metal: $marked dont_touch marks of the release set again"
 write_db $out
 finish clean

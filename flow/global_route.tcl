@@ -98,7 +98,9 @@ report_tns
 # Each SRAM input carries the gate area that its run-time LEF gives it, so
 # the nets into the macros are repaired as well
 set trunk_cells [trunk_cell_states $block]
+set untouched [free_dont_touch_nets $block]
 repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+restore_dont_touch_nets $untouched
 restore_trunk_cells $block $trunk_cells
 
 # The placement check reads the held trunks' via stacks as blockages over

@@ -135,7 +135,10 @@ SCAN_BAND_UM         := 40
 # um over the rows, each in the emptiest window within SPARE_SEARCH um of its
 # grid point and SPARE_MARGIN um clear of the channel blockages. Every
 # register must lie within SPARE_REACH_UM um of a group (straight line,
-# centre to centre), and the stage fails below SPARE_GROUPS groups. The mux
+# centre to centre), and the stage fails below SPARE_GROUPS groups. A
+# group's flops stand apart, beside the nearest register on the ungated
+# clock, when none lies within SPARE_FLOP_REACH um, the builder's cluster
+# diameter (CTS_CLUSTER_DIAMETER). The mux
 # is a mux2_2, as wide as a mux2_1. The other gates stay at strength 1,
 # since their _2 cells are up to twice as wide and a repair through spares
 # drives a local load, or the buf_4 for a long one.
@@ -144,6 +147,7 @@ SPARE_SEARCH         := 50
 SPARE_MARGIN         := 5
 SPARE_REACH_UM       := 150
 SPARE_GROUPS         := 60
+SPARE_FLOP_REACH     := 60
 SPARE_GATES          := nand2 sky130_fd_sc_hd__nand2_1 2 nor2 sky130_fd_sc_hd__nor2_1 2 inv sky130_fd_sc_hd__inv_1 2 \
                         mux2 sky130_fd_sc_hd__mux2_2 1 xor2 sky130_fd_sc_hd__xor2_1 1 a21oi sky130_fd_sc_hd__a21oi_1 1 \
                         o21ai sky130_fd_sc_hd__o21ai_1 1 buf4 sky130_fd_sc_hd__buf_4 1

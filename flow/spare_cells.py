@@ -225,16 +225,26 @@ for key in ("SPARE_GATES", "SPARE_FLOPS", "SPARE_DIODES"):
 members.append(("tie", tie_master, "tie"))
 
 # A group is three rows of cells, each cell with its legalizer padding. The
-# tie cell takes the middle row, so that its two nets stay short.
+# tie cell takes the middle row, so that its two nets stay short. A group
+# whose flops stand apart is laid out without them, and the flops then take
+# one row of their own.
 padding = int(setting["DPL_PADDING"])
-rows_of_group = [[], [], []]
-row_sites = [0, 0, 0]
-for label, master, kind in sorted(members, key=lambda member: -member[1].getWidth()):
-    sites = master.getWidth() // site_width + 2 * padding
-    index = 1 if kind == "tie" else min(range(3), key=lambda row: row_sites[row])
-    rows_of_group[index].append((label, master, kind, sites))
-    row_sites[index] += sites
-group_width = max(row_sites)
+
+
+def layout(entries, count):
+    rows_of_cells = [[] for _ in range(count)]
+    row_sites = [0] * count
+    for label, master, kind in sorted(entries, key=lambda member: -member[1].getWidth()):
+        sites = master.getWidth() // site_width + 2 * padding
+        index = count // 2 if kind == "tie" else min(range(count), key=lambda row: row_sites[row])
+        rows_of_cells[index].append((label, master, kind, sites))
+        row_sites[index] += sites
+    return rows_of_cells, max(row_sites)
+
+
+rows_of_group, group_width = layout(members, 3)
+rows_without_flops, width_without_flops = layout([member for member in members if member[2] != "SPARE_FLOPS"], 3)
+flop_row, flop_width = layout([member for member in members if member[2] == "SPARE_FLOPS"], 1)
 
 # Scan enable and clock of the spare flops
 scan_enables = {}
@@ -252,11 +262,21 @@ if clock is None:
 untouchable = []
 
 
-def make_group(name, level, first_site):
+def make_group(name, windows):
     low = odb.dbNet_create(block, f"{name}_lo")
     high = odb.dbNet_create(block, f"{name}_hi")
     made = []
-    for row, entries in enumerate(rows_of_group):
+    for level, first_site, rows_of_cells, width in windows:
+        made += make_cells(name, level, first_site, rows_of_cells, low, high)
+        free[level:level + len(rows_of_cells), first_site:first_site + width] = False
+        cells[level:level + len(rows_of_cells), first_site:first_site + width] += 1
+    untouchable.extend((low, high))
+    return made
+
+
+def make_cells(name, level, first_site, rows_of_cells, low, high):
+    made = []
+    for row, entries in enumerate(rows_of_cells):
         position = first_site
         for label, master, kind, sites in entries:
             inst = odb.dbInst_create(block, master, f"{name}_{label}")
@@ -281,9 +301,6 @@ def make_group(name, level, first_site):
                 inst.findITerm("CLK").connect(clock)
             else:
                 untouchable.append(inst)
-    untouchable.extend((low, high))
-    free[level:level + 3, first_site:first_site + group_width] = False
-    cells[level:level + 3, first_site:first_site + group_width] += 1
     return made
 
 
@@ -319,36 +336,89 @@ for inst in registers:
     grid_row = min(grid_rows - 1, int((y - core.yMin()) // step_y))
     grid_cells.setdefault((column, grid_row), []).append((x, y))
 
+# A spare flop joins a leaf of the ungated core_clk tree. Where every
+# register near a group is behind a clock gate, the nearest such leaf serves
+# registers hundreds of um away, and the flop's clock pin came out at
+# 159.8 ps at tt on a 740 um leaf (runs/signoff23). The flops of a group
+# with no directly clocked register within SPARE_FLOP_REACH um therefore
+# stand beside the nearest one that has.
+def free_clock(net, depth=0):
+    if net is None or depth > 16:
+        return False
+    if net == clock:
+        return True
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            source = iterm.getInst().findITerm("A")
+            return source is not None and free_clock(source.getNet(), depth + 1)
+    return False
+
+
+free_points = numpy.array([centre([inst]) for inst in registers if free_clock(inst.findITerm("CLK").getNet())])
+if not len(free_points):
+    sys.exit("spare_cells: no register is clocked directly by core_clk")
+flop_reach = float(setting["SPARE_FLOP_REACH"]) * dbu
+
+
+def find_window(targets, start, step, limit, height, width):
+    usable = window_sums(free, height, width) == height * width
+    radius = start
+    while radius <= limit:
+        for target_x, target_y in targets:
+            spot = best_window(target_x, target_y, radius, height, width, usable)
+            if spot is not None:
+                return spot
+        radius += step
+    return None
+
+
+def window_centre(level, first_site, height, width):
+    return (core.xMin() + (first_site + width / 2) * site_width, core.yMin() + (level + height / 2) * row_height)
+
+
 groups = {}
 crowds = {}
+flops_apart = {}
 for (column, grid_row), points in sorted(grid_cells.items()):
     x = core.xMin() + (column + 0.5) * step_x
     y = core.yMin() + (grid_row + 0.5) * step_y
     targets = [(min(max(x, min(point[0] for point in points)), max(point[0] for point in points)),
                 min(max(y, min(point[1] for point in points)), max(point[1] for point in points)))]
     targets += sorted(points, key=lambda point: math.hypot(point[0] - x, point[1] - y))
-    usable = window_sums(free, 3, group_width) == 3 * group_width
-    radius = search
-    spot = None
-    while spot is None and radius <= pitch * dbu:
-        for target_x, target_y in targets:
-            spot = best_window(target_x, target_y, radius, 3, group_width, usable)
-            if spot is not None:
-                break
-        radius += search
+    spot = find_window(targets, search, search, pitch * dbu, 3, group_width)
     if spot is None:
         sys.exit(f"spare_cells: no free window within {pitch:g} um of the registers near ({um(x):.1f}, {um(y):.1f}) um")
     name = f"spare_x{column:02d}_y{grid_row:02d}"
     level, first_site = spot
-    crowds[name] = numpy.count_nonzero(cells[level:level + 3, first_site:first_site + group_width]) / (3 * group_width)
-    groups[name] = make_group(name, level, first_site)
+    group_x, group_y = window_centre(level, first_site, 3, group_width)
+    free_distances = numpy.hypot(free_points[:, 0] - group_x, free_points[:, 1] - group_y)
+    windows = [(level, first_site, rows_of_group, group_width)]
+    if free_distances.min() > flop_reach:
+        spot = find_window(targets, search, search, pitch * dbu, 3, width_without_flops)
+        level, first_site = spot
+        flop_spot = None
+        for point in free_points[numpy.argsort(free_distances)[:32]]:
+            flop_spot = find_window([point], search / 2, search / 2, search, 1, flop_width)
+            if flop_spot is not None:
+                break
+        if flop_spot is None:
+            sys.exit(f"spare_cells: no free row for the flops of {name} near a directly clocked register")
+        windows = [(level, first_site, rows_without_flops, width_without_flops),
+                   (flop_spot[0], flop_spot[1], flop_row, flop_width)]
+        flop_x, flop_y = window_centre(flop_spot[0], flop_spot[1], 1, flop_width)
+        flops_apart[name] = (free_distances.min() / dbu, math.hypot(flop_x - group_x, flop_y - group_y) / dbu,
+                             numpy.hypot(free_points[:, 0] - flop_x, free_points[:, 1] - flop_y).min() / dbu)
+    crowds[name] = numpy.count_nonzero(cells[level:level + 3, first_site:first_site + windows[0][3]]) / (3 * windows[0][3])
+    groups[name] = make_group(name, windows)
 
 
 # ----------------------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------------------
 register_points = numpy.array([centre([inst]) for inst in registers])
-group_points = numpy.array([centre(insts) for insts in groups.values()])
+flop_masters = {member[1] for member in members if member[2] == "SPARE_FLOPS"}
+group_points = numpy.array([centre([inst for inst in insts if inst.getMaster() not in flop_masters])
+                            for insts in groups.values()])
 distances = numpy.hypot(register_points[:, None, 0] - group_points[None, :, 0],
                         register_points[:, None, 1] - group_points[None, :, 1]).min(axis=1) / dbu
 reach = float(setting["SPARE_REACH_UM"])
@@ -360,6 +430,11 @@ print(f"spare_cells: {len(groups)} groups of {len(members)} cells on a {grid_col
 for name, insts in sorted(groups.items()):
     x, y = centre(insts)
     print(f"spare_cells:   {name} at ({um(x):7.1f}, {um(y):7.1f}) um, {100 * crowds[name]:3.0f}% of its sites taken before")
+print(f"spare_cells: {len(flops_apart)} groups with their flops beside a directly clocked register"
+      f" ({len(free_points)} such registers, reach {flop_reach / dbu:g} um)")
+for name, (before, moved, after) in sorted(flops_apart.items()):
+    print(f"spare_cells:   {name} nearest {before:6.1f} um from the group, flops {moved:6.1f} um away and"
+          f" {after:5.1f} um from one")
 print(f"spare_cells: {len(registers)} registers, farthest {distances.max():.1f} um from a group")
 for index in far[:20]:
     print(f"spare_cells:   {registers[index].getName()} {distances[index]:.1f} um")

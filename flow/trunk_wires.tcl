@@ -299,6 +299,27 @@ proc restore_trunk_cells {block states} {
   return $restored
 }
 
+# Antenna repair connects its diodes to the net that it repairs, and that
+# stops on a dont_touch net (ODB-0373 on a layer revision net in
+# runs/signoff24). The nets' flags come off for the repair and go back after
+# it. The revision and spare cells keep theirs.
+proc free_dont_touch_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc restore_dont_touch_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+}
+
 # The router keeps the access points of earlier routes and writes back only
 # those of the nets that it routes, and with held nets it then crashed in
 # dbITerm::setAccessPoint. Every access point is cleared, so that the

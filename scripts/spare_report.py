@@ -199,7 +199,7 @@ def check_revision(block, settings, failures, lines, um):
 # ----------------------------------------------------------------------------
 # Area, utilization and reach
 # ----------------------------------------------------------------------------
-def figures(block, groups, reach, failures, lines, um):
+def figures(block, groups, members, settings, reach, failures, lines, um):
     core = block.getCoreArea()
     core_area = um(core.dx()) * um(core.dy())
     counted = 0.0
@@ -226,17 +226,21 @@ def figures(block, groups, reach, failures, lines, um):
     lines.append(f"utilization without spares   {100 * (counted - spare_area) / core_area:11.2f} %")
     lines.append("  (every instance but taps and fill, macros included, over the core)")
 
-    # Legalization spreads a group where the rows are full
+    # Legalization spreads a group where the rows are full. A group's flops
+    # may stand apart (below), so its outline and centre are those of the
+    # other cells.
+    flop_labels = {label for label, (_, kind) in members.items() if kind == "SPARE_FLOPS"}
+    gates = {name: [inst for label, inst in cells.items() if label not in flop_labels] for name, cells in groups.items()}
     spread = []
-    for name, cells in groups.items():
-        boxes = [inst.getBBox() for inst in cells.values()]
+    for name, insts in gates.items():
+        boxes = [inst.getBBox() for inst in insts]
         spread.append((um(max(box.xMax() for box in boxes) - min(box.xMin() for box in boxes)),
                        um(max(box.yMax() for box in boxes) - min(box.yMin() for box in boxes)), name))
     if spread:
         width, height, name = max(spread, key=lambda item: item[0] + item[1])
         lines.append(f"largest group outline        {width:6.1f} x {height:.1f} um   ({name})")
 
-    points = {name: [centre(inst) for inst in cells.values()] for name, cells in groups.items()}
+    points = {name: [centre(inst) for inst in insts] for name, insts in gates.items() if insts}
     points = {name: (sum(x for x, _ in items) / len(items), sum(y for _, y in items) / len(items))
               for name, items in points.items()}
     registers = [inst for inst in block.getInsts() if inst.findITerm("CLK") is not None
@@ -259,6 +263,30 @@ def figures(block, groups, reach, failures, lines, um):
         failures.append("no registers found")
     if far:
         failures.append(f"{far} registers farther than {reach:g} um from a group, worst {um(worst[0]):.1f} um ({worst[1]})")
+
+    # A spare flop shares a leaf of the ungated tree with registers that
+    # core_clk clocks directly. Legalization and repair move cells after the
+    # spare stage, so the bound is twice the stage's reach.
+    flop_reach = float(settings["SPARE_FLOP_REACH"])
+    free = [centre(inst) for inst in registers if source_port(inst.findITerm("CLK").getNet()) == "core_clk"]
+    flops = [(name, inst) for name, cells in groups.items() for label, inst in cells.items() if label in flop_labels]
+    apart = set()
+    worst_flop = (0.0, None)
+    for name, inst in flops:
+        x, y = centre(inst)
+        if name in points and um(math.hypot(x - points[name][0], y - points[name][1])) > flop_reach:
+            apart.add(name)
+        distance = min((math.hypot(x - fx, y - fy) for fx, fy in free), default=math.inf)
+        if distance >= worst_flop[0]:
+            worst_flop = (distance, inst.getName())
+    lines.append(f"registers on the ungated tree {len(free):7d}")
+    lines.append(f"groups with their flops apart {len(apart):7d}   (beside a register on the ungated tree)")
+    lines.append(f"spare flop farthest from one  {um(worst_flop[0]):10.1f} um   ({worst_flop[1]})")
+    if not free:
+        failures.append("no register is clocked directly from core_clk")
+    elif um(worst_flop[0]) > 2 * flop_reach:
+        failures.append(f"spare flop {worst_flop[1]} stands {um(worst_flop[0]):.1f} um from every register on the"
+                        f" ungated tree, more than {2 * flop_reach:g} um")
 
 
 # ----------------------------------------------------------------------------
@@ -336,7 +364,7 @@ def main():
         failures.append(f"{len(groups)} groups, {expected} expected")
     check_keep_outs(block, groups, int(round(float(settings["FP_HALO"]) * dbu)), failures)
     check_revision(block, settings, failures, lines, um)
-    figures(block, groups, reach, failures, lines, um)
+    figures(block, groups, members, settings, reach, failures, lines, um)
     regions(block, groups, settings, lines, um)
 
     lines.append("")
