@@ -626,6 +626,21 @@ if {[info exists ::env(ECO_REROUTE_NETS)] && $::env(ECO_REROUTE_NETS) ne ""} {
 }
 puts "eco: $rerouted held nets routed again after router markers"
 
+# Detours that flow/eco_paths.py found on setup paths
+set detours [odb::dbStringProperty_find $block eco_detours]
+set detoured 0
+if {$detours ne "NULL"} {
+  foreach name [$detours getValue] {
+    if {[dict exists $clock_network $name] || [$block findNet $name] eq "NULL"} {
+      error "eco: detour $name is a clock net or not found"
+    }
+    dict set touched $name 1
+    incr detoured
+  }
+  $detours setValue ""
+}
+puts "eco: $detoured detoured nets routed again from global routing"
+
 set leaves 0
 dict for {name kind} $clock_network {
   if {[dict exists $touched $name]} {

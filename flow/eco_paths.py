@@ -45,6 +45,8 @@ for net in block.getNets():
 selected = {}
 over_drivers = set()
 pin_line = re.compile(r"^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$")
+setup_reports = [report for report in reports if report.endswith("_setup.rpt")]
+reports = [report for report in reports if report not in setup_reports]
 for report in reports:
     with open(report) as stream:
         for line in stream:
@@ -66,6 +68,77 @@ for report in reports:
                 over_drivers.add(inst_name)
 
 print(f"eco_paths: {len(selected)} nets over a limit in {len(reports)} reports")
+
+# ----------------------------------------------------------------------------
+# Detours on setup paths
+# ----------------------------------------------------------------------------
+# Global routing can send a net round a cstate macro when the way past its
+# edge is full. In runs/signoff25 one net from the cstate strip into the
+# channel east of cstate1 was routed 2,235 um against a 479 um box, and its
+# path missed setup by 0.574 ns at ss. Buffers along such a route keep the
+# detour, so a net on a path below ECO_DETOUR_SLACK whose route is longer
+# than ECO_DETOUR_RATIO times its box and ECO_DETOUR_EXTRA um more is
+# routed again from global routing on instead, once. Routed alone in an ECO
+# session that net took the direct way (483 um).
+path_pin = re.compile(r"[\^v] (\S+)/(\w+) \(\S+\)$")
+slack_line = re.compile(r"^(-?[\d.]+)\s+slack \((VIOLATED|MET)\)$")
+detour_slack = float(setting["ECO_DETOUR_SLACK"])
+detour_ratio = float(setting["ECO_DETOUR_RATIO"])
+detour_extra = float(setting["ECO_DETOUR_EXTRA"]) * dbu
+path_nets = set()
+for report in setup_reports:
+    pins = []
+    paths = 0
+    with open(report) as stream:
+        for line in stream:
+            line = line.strip()
+            if line.startswith("Startpoint:"):
+                pins = []
+                continue
+            match = slack_line.match(line)
+            if match:
+                paths += 1
+                if float(match.group(1)) < detour_slack:
+                    path_nets.update(pins)
+                continue
+            match = path_pin.search(line)
+            if match:
+                inst = instances.get(match.group(1))
+                if inst is None:
+                    sys.exit(f"eco_paths: no instance {match.group(1)} in {report}")
+                iterm = inst.findITerm(match.group(2))
+                if iterm is not None and iterm.isOutputSignal() and iterm.getNet() is not None:
+                    pins.append(iterm.getNet().getName())
+    if not paths:
+        sys.exit(f"eco_paths: no path in {report}")
+
+earlier = odb.dbStringProperty_find(block, "eco_detoured")
+detoured_before = set(earlier.getValue().split()) if earlier is not None else set()
+detours = []
+for name in sorted(path_nets):
+    net = block.findNet(name)
+    if name in clock_nets or net.isSpecial() or net.isDoNotTouch() or name in detoured_before:
+        continue
+    wire = net.getWire()
+    boxes = [iterm.getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
+    if wire is None or len(boxes) < 2:
+        continue
+    xs = [(box.xMin() + box.xMax()) // 2 for box in boxes]
+    ys = [(box.yMin() + box.yMax()) // 2 for box in boxes]
+    box_length = max(xs) - min(xs) + max(ys) - min(ys)
+    length = wire.getLength()
+    if length > detour_ratio * box_length and length - box_length > detour_extra:
+        detours.append(name)
+        selected.pop(name, None)
+        print(f"eco_paths: {name} routed {length / dbu:.0f} um against a {box_length / dbu:.0f} um box"
+              f" on a setup path, routed again")
+print(f"eco_paths: {len(path_nets)} nets on setup paths below {detour_slack:g} ns, {len(detours)} detours")
+for key, names in (("eco_detours", detours), ("eco_detoured", sorted(detoured_before | set(detours)))):
+    found = odb.dbStringProperty_find(block, key)
+    if found is None:
+        odb.dbStringProperty_create(block, key, " ".join(names))
+    else:
+        found.setValue(" ".join(names))
 
 # ----------------------------------------------------------------------------
 # Placement geometry

@@ -323,12 +323,12 @@ eco-reports: $(foreach corner,$(flow_corners),$(flow_reports)/6_6_eco_func_$(cor
 # each later round takes the nets that the one before pushed over.
 flow_path_reports = $(foreach corner,$(flow_corners),$(foreach check,max_slew max_capacitance,\
   $(flow_reports)/$(1)_func_$(corner)_$(check).rpt)) \
-  $(foreach check,near_slew near_capacitance,$(flow_reports)/$(1)_func_slow_$(check).rpt)
+  $(foreach check,near_slew near_capacitance setup,$(flow_reports)/$(1)_func_slow_$(check).rpt)
 
 define flow_eco_round
 $(flow_keys)/$(2)_paths.key: $(FLOW_BUILD)/$(1).odb $(foreach corner,$(flow_corners),$(flow_reports)/$(1)_func_$(corner).rpt) \
   flow/eco_paths.py FORCE
-	$$(call flow_key,ECO_PATH_% FP_HALO ROUTE_DIODE KIT_DONT_USE)
+	$$(call flow_key,ECO_PATH_% ECO_DETOUR_% FP_HALO ROUTE_DIODE KIT_DONT_USE)
 $(FLOW_BUILD)/$(2)_paths.odb: $(flow_keys)/$(2)_paths.key
 	$$(call flow_step,$(OPENROAD_PYTHON) flow/eco_paths.py $(FLOW_BUILD)/$(1).odb $$(flow_tmp) \
 	  $(call flow_path_reports,$(1)),$(FLOW_BUILD)/$(1).odb)

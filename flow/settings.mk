@@ -272,6 +272,14 @@ ECO_PATH_LOADS       := 12
 ECO_PATH_STRONG      := sky130_fd_sc_hd__(clk)?buf_(8|12|16)$$
 ECO_PATH_NEAR        := 100
 
+# A net on a setup path of the extracted reports with less than 0.1 ns of
+# slack at ss, routed more than twice its box and 500 um beyond it, is
+# routed again from global routing on in the next round, once, in place of
+# buffers along its route
+ECO_DETOUR_SLACK     := 0.1
+ECO_DETOUR_RATIO     := 2
+ECO_DETOUR_EXTRA     := 500
+
 # Routed nets get diodes from their global routes, with the margin (%) of
 # the global routing stage, and then from their detailed routes, in up to
 # eight passes of the repair
