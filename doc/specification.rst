@@ -432,7 +432,11 @@ cstate macros, the west band, and the rows below the north macro row and
 above the south one (flow/clock_regions.tcl, with bounds taken from the
 placed macros). The builder grows one tree below each region's root buffer
 and one below each clock gate, with leaf clusters of up to 24 registers
-within 60 um, and nothing above them. A tree net whose load is over its
+within 60 um, and nothing above them. The builder leaves a register that
+forms a cluster of its own on the net above the leaf buffers, one stage
+early and on a long wire shared with up to eight buffer inputs, so each
+such register is moved down to the leaf whose buffer stands nearest to it
+(14 registers in runs/signoff25). A tree net whose load is over its
 driver's limit (0.14 pF for a clkbuf_16, about 0.30 ns at ss) is then shared
 out among clones of the driver, from the leaves up, so that no level is
 added.
@@ -654,6 +658,17 @@ change that uses one moves only its D, RESET_B and Q nets and never a clock
 leaf. A group is named spare_xII_yJJ by its grid column and row, and its
 cells by their role (spare_x13_y00_mux2, spare_x14_y04_flop_0), so a change
 file can name them.
+
+A spare flop must share a leaf with registers that core_clk clocks
+directly. Where every register near a group is behind a clock gate, the
+nearest leaf of the ungated tree lies hundreds of micrometres away, and a
+spare flop there stretched it to 740 um (runs/signoff23). The two flops of
+a group with no directly clocked register within 60 um, the tree builder's
+cluster diameter, therefore stand in a row of their own beside the nearest
+such register, and the rest of the group stays on the grid. Such groups lie
+mostly in the write strips by the snapshot and channel buffer macros and
+between cstate0 and the north posterior macros. A change that uses one of
+those flops reaches it in metal.
 
 16.2 Layer revision cells
 -------------------------

@@ -106,7 +106,8 @@ The frozen table's figures: 0 cells added, removed, resized or moved, and
 of the base layout. Equivalence against the synthesis of the patched RTL,
 the patched bench on RTL and at gate level (24 of 24), coverage and
 mutants pass. The only miss is the base layout's own clock-pin slew at tt
-on three spare flops that the change does not touch; it stands in
+on two spare flops and one lane register that the change does not touch
+(runs/signoff23); it stands in
 signoff/pending for both configurations. The project's checks that make
 eco-signoff runs on the result passed: clock_routing (0 wire violations),
 clock_transition (worst 0.372 ns) and scan_shift through all eight chains.

@@ -6,7 +6,7 @@ The first full run with the REVISION register, the 66 spare groups of stage
 3_2_spares and the eight revision cells in their row beside the register
 bank (commits 123ed5e, 04bde1b). It stopped once in an ECO round, ran to
 the end after the fix, and failed the sign-off on the clock-pin slew at tt
-of three spare flops.
+of two spare flops and one lane register.
 
 Run
 ===
@@ -87,15 +87,21 @@ Every other item passed, with setup +0.126 ns at ss and hold +0.201,
 power 135.3 mW and cell area 490,049 um2. Every own check passed,
 clock_transition with 0.371 ns at worst and spare_report as above.
 
-The three pins over are spare flops of groups spare_x06_y07 and
-spare_x04_y07 in the north strip by snap0, where every register is behind
-a snapshot clock gate. Only the north region's ungated tree takes a spare
+Two of the three pins over are the spare flops of group spare_x06_y07
+(159.8 ps) in the north strip by snap0, where every register is behind a
+snapshot clock gate. Only the north region's ungated tree takes a spare
 flop there, and its registers are chbuf0's read registers 400 to 700 um to
-the west. The builder joined the three flops and two of those registers on
-one leaf of 740 um (clknet_clock_clone_6). Commit c6b7b47 takes the spare
-flops off before the builder and hangs each on the nearest free leaf, with
-a clkbuf_16 beside the leaf buffer for a group more than 250 um away, as a
-far macro clock pin gets (runs/signoff24).
+the west. The builder joined three spare flops and two of those registers
+on one leaf of 740 um (clknet_clock_clone_6). Commit c6b7b47 takes the
+spare flops off before the builder and hangs each on the nearest free leaf,
+with a clkbuf_16 beside the leaf buffer for a group more than 250 um away,
+as a far macro clock pin gets (runs/signoff24).
+
+The third pin is not a spare flop. It is check_parity of lane 10
+(155.8 ps), which the builder left alone on the net above eight leaf
+buffers of the lane clock, 170 um from its driver. This was read from the
+sign-off's tt pin table (timing/func/tt_025C_1v80/sta.tsv) after
+runs/signoff24; the first account of this run named three spare flops.
 
 The script's check of its own verdict was seen to fail before this run: on
 the runs/signoff22 build with a stand-in sign-off command that printed

@@ -86,9 +86,9 @@ Outcome
 
 Three changes to the clock stage after runs/signoff23 did not give a
 routed layout with the spare flops. The clock-pin slew at tt stays open
-with its best figure, 159.8 ps on three spare-flop pins of runs/signoff23,
-and commit e5c305f reverts the three changes, so that make rebuilds the
-layout of runs/signoff23. Release 1.2 stays the released design. Left for
+with its best figure, 159.8 ps on three pins of runs/signoff23 (two spare
+flops and one lane register), and commit e5c305f reverts the three
+changes, so that make rebuilds the layout of runs/signoff23. Release 1.2 stays the released design. Left for
 the next layout: a spare flop's clock leaf, the balancing of the regions
 once the spare flops leave the builder, and a dont_touch net in the ECO
 rounds' antenna repair.
