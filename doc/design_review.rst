@@ -515,7 +515,8 @@ The state of each covering test or run is listed below. The full sign-off
 figures come from runs/signoff22 (commit 4b1d28e, release 1.2), which ended
 in SIGNOFF PASS with every project check passing, from runs/signoff14
 (release 1.1) or runs/signoff08 where so marked. Rows G and M refer to
-runs/signoff23 and runs/eco01, the layout of main, which is not released.
+runs/signoff26, the layout of release 1.3, which ended in SIGNOFF PASS with
+every project check passing, and to its rehearsal ECO (runs/eco02).
 
 === =======================================================================
 ID  State
@@ -614,25 +615,25 @@ E3  no clock leaf net routed again in any ECO round of runs/signoff22
 E4  open, not built; the last round of runs/signoff22 resized no driver
 E5  built; no such cell listed in runs/signoff22
 E6  built (runs/signoff22)
-G1  built on main: REVISION register (bench reads both fields), 66 spare
-    groups (scripts/spare_report.py passes on runs/signoff23) and the
-    metal-only ECO stage (runs/eco01); main is not signed off, since the
-    clock-pin slew at tt misses on three spare flops (runs/signoff23,
-    runs/signoff24), and release 1.2 stays the released design
+G1  built and released in 1.3: REVISION register (bench reads both
+    fields), 66 spare groups (scripts/spare_report.py passes on
+    runs/signoff26) and the metal-only ECO stage (runs/eco02); the
+    clock-pin slew at tt that runs/signoff23 missed passes with 127.4 ps
+    (runs/signoff25, runs/signoff26)
 G2  scripts/signoff_checks.sh ended in FAIL with status 1 on a stand-in
     verdict of SIGNOFF OPEN on the runs/signoff22 build (runs/signoff23)
 G3  README release table names releases by commit; no tag is named
 M1  passes: 132 spare flops stitched into the chains (scan shift passes
     through all eight), clocked by the tree, placement check passes in CI
-    and in runs/signoff23; their clock leaves miss the clock-pin slew at
-    tt on three pins (runs/signoff23)
+    and in runs/signoff26; the flops of 17 groups stand beside directly
+    clocked registers so that their leaves stay short (runs/signoff25)
 M2  passes: the eight revision cells keep their names to the final layout,
-    FIRM in one row (scripts/spare_report.py, runs/signoff23), and the
-    rehearsal moves bit 0 to HI (runs/eco01)
+    FIRM in one row (scripts/spare_report.py, runs/signoff26), and the
+    rehearsal moves bit 0 to HI (runs/eco02)
 M3  passes: the rehearsal changes only D, RESET_B and Q nets of its spare
-    flop, and the frozen clock_tree item passes (runs/eco01)
-M4  built; in runs/eco01 no marker or DRT-1231 named an untouched net, so
-    the path that routes one again did not run
+    flop, and the frozen clock_tree item passes (runs/eco01, runs/eco02)
+M4  built; in runs/eco01 and runs/eco02 no marker or DRT-1231 named an
+    untouched net, so the path that routes one again did not run
 M5  66 groups of 16 cells, 1,056 cells and 8,695 um2, every register within
-    143.4 um of a group (runs/signoff23)
+    143.2 um of a group (runs/signoff26)
 === =======================================================================

@@ -496,65 +496,64 @@ channel east of cstate1 round cstate1 (runs/signoff18). cfg_clk has a small tree
 the register port, behind one entry buffer, and its nets above the leaves
 are trunks too.
 
-The figures of the routed layout of runs/signoff22 (commit 4b1d28e,
-release 1.2) are listed below, at ss_100C_1v60 on the extracted wires
-without derates (scripts/physical_figures.py), with the sign-off's clocks
-check and the project's clock scripts, against the layout of release 1.1
-(runs/signoff14).
+The figures of the routed layout of runs/signoff26 (release 1.3) are
+listed below, at ss_100C_1v60 on the extracted wires without derates
+(scripts/physical_figures.py), with the sign-off's clocks check and the
+project's clock scripts, against the layout of release 1.2
+(runs/signoff22).
 
 ================================================  ==================  ==================  ==========
-Figure                                            runs/signoff22      runs/signoff14      Plan
+Figure                                            runs/signoff26      runs/signoff22      Plan
 ================================================  ==================  ==================  ==========
-core_clk levels from the pin                      13                  14
-core_clk insertion delay, registers               3.47 to 4.16 ns,    4.04 to 5.00 ns,    about 3 ns
-                                                  mean 3.97 ns        mean 4.51 ns
-core_clk insertion delay, macro clock pins        3.84 to 4.45 ns     4.48 to 4.74 ns     balanced
-Worst skew, registers that exchange data          0.624 ns            0.645 ns            0.3 ns
-Port registers against their mean (clocks check)  0.195 ns, pass      0.460 ns, pass      0.5 ns
-Clock-pin transition at tt (clocks check)         147.8 ps, pass      139 ps, pass        150 ps
-Clock-net transition at ss (clock_transition.py)  0 of 8,802 pins     18 of 8,753 pins    0.40 ns
+core_clk levels from the pin                      12                  13
+core_clk insertion delay, registers               3.67 to 4.14 ns,    3.47 to 4.16 ns,    about 3 ns
+                                                  mean 3.94 ns        mean 3.97 ns
+core_clk insertion delay, macro clock pins        3.86 to 4.37 ns     3.84 to 4.45 ns     balanced
+Worst skew, registers that exchange data          0.325 ns            0.624 ns            0.3 ns
+Port registers against their mean (clocks check)  0.198 ns, pass      0.195 ns, pass      0.5 ns
+Clock-pin transition at tt (clocks check)         127.4 ps, pass      147.8 ps, pass      150 ps
+Clock-net transition at ss (clock_transition.py)  0 of 8,942 pins     0 of 8,802 pins     0.40 ns
                                                   over, worst         over, worst
-                                                  0.385 ns            0.583 ns
-Trunk wire off met3 and met4 (clock_routing.py)   none                888 pieces          none
+                                                  0.364 ns            0.385 ns
+Trunk wire off met3 and met4 (clock_routing.py)   none                none                none
 ================================================  ==================  ==================  ==========
 
-The core_clk tree of runs/signoff22 is listed below by level, as
+The core_clk tree of runs/signoff26 is listed below by level, as
 scripts/clock_tree_report.py prints it from the routed database: the cells
 N stages from the pin, their nets, the register and macro clock pins on
 those nets, the routed wire by layer and the rising arrival at ss on the
-extracted wires without derates. Levels 0 to 7 hold only trunks, all on
+extracted wires without derates. Levels 0 to 8 hold only trunks, all on
 met3 and met4.
 
-=====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
-Level  Cells                                                                        Nets  Registers  Macros  met1 um  met2 um  met3 um  met4 um  Arrival min ns  Arrival max ns
-=====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
-0      clock pin 1                                                                     1          0       0      0.0      0.0      1.1     28.6           0.072           0.072
-1      clkbuf_16 1                                                                     1          0       0      0.0      0.0    339.7    478.7           0.456           0.456
-2      clkbuf_16 1                                                                     1          0       0      0.0      0.0    234.8    550.8           0.903           0.903
-3      clkbuf_16 1                                                                     1          0       0      0.0      0.0     63.2     52.4           1.330           1.331
-4      clkbuf_16 13                                                                   13          0       0      0.0      0.0   1545.4   1568.2           1.606           1.790
-5      clkbuf_16 6, clkdlybuf4s25_2 3, clkdlybuf4s50_2 4                              13          0       0      0.0      0.0   2124.7   1231.5           1.806           2.656
-6      clkbuf_16 12, clkbuf_2 2, clkdlybuf4s18_2 1, clkdlybuf4s25_2 1, sdlclkp_4 2    18          0       0      0.0      0.0   7063.7   3815.6           2.010           3.063
-7      clkbuf_16 13, clkdlybuf4s25_2 2, sdlclkp_4 20                                  35          0       0      0.0      0.0   3777.3   1639.6           2.378           3.382
-8      clkbuf_16 39, clkbuf_2 1, clkdlybuf4s18_2 4, clkdlybuf4s50_2 1                 45          1       0    221.6    175.1   6276.6   5024.6           2.966           3.731
-9      clkbuf_16 179, sdlclkp_4 2                                                    181       1243       1   9170.1   9835.3  11885.1   7621.8           3.270           4.029
-10     clkbuf_16 373                                                                 373       3230       3  19645.0  16208.4   4229.6   2841.9           3.560           4.158
-11     clkbuf_16 163                                                                 163       2398      15  18360.7  13421.4    796.9     42.4           3.823           4.371
-12     clkbuf_16 1                                                                     1          0       1    376.4     15.8     18.9      2.7           4.449           4.449
-All                                                                                  846       6872      20  47773.7  39656.0  38357.1  24898.6
-=====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
+=====  ====================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
+Level  Cells                                                                 Nets  Registers  Macros  met1 um  met2 um  met3 um  met4 um  Arrival min ns  Arrival max ns
+=====  ====================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
+0      clock pin 1                                                              1          0       0      0.0      0.0      1.1     28.6           0.072           0.072
+1      clkbuf_16 1                                                              1          0       0      0.0      0.0    339.7    478.7           0.455           0.455
+2      clkbuf_16 1                                                              1          0       0      0.0      0.0    233.9    550.8           0.906           0.906
+3      clkbuf_16 1                                                              1          0       0      0.0      0.0     56.3     47.6           1.333           1.334
+4      clkbuf_16 13                                                            13          0       0      0.0      0.0   1454.1   1651.3           1.606           1.790
+5      clkbuf_16 6, clkdlybuf4s18_2 1, clkdlybuf4s25_2 2, clkdlybuf4s50_2 4    13          0       0      0.0      0.0   2148.9   1315.2           1.807           2.696
+6      clkbuf_16 12, clkbuf_2 4, clkdlybuf4s25_2 1, sdlclkp_4 1                18          0       0      0.0      0.0   6914.0   3714.5           2.014           3.053
+7      clkbuf_16 12, clkdlybuf4s25_2 2, sdlclkp_4 21                           35          0       0      0.0      0.0   3330.2   1634.2           2.405           3.371
+8      clkbuf_16 39, clkdlybuf4s18_2 4, clkdlybuf4s50_2 1                      44          0       0      0.0      0.0   6251.9   5067.9           2.938           3.660
+9      clkbuf_16 167, sdlclkp_4 2                                             169       1250       1   7580.4   8020.8  11271.0   8725.0           3.242           3.953
+10     clkbuf_16 344                                                          344       3230       3  19678.7  15274.8   5607.5   3312.0           3.530           4.047
+11     clkbuf_16 202                                                          202       2524      16  18665.1  14108.1   2457.1     39.8           3.794           4.370
+All                                                                           842       7004      20  45924.2  37403.8  40065.8  26565.3
+=====  ====================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 
 The insertion delay misses the plan's 3 ns. A clkbuf_16 takes 0.3 to
 0.45 ns a stage at ss, the pin lies 1.6 mm from the root behind two entry
 buffers, and the registers lie six to eight stages below the root; the
 balancing then delays every region to the latest one, the west band behind
-three 900 um hops. The skew between registers that exchange data misses
-the plan's 0.3 ns: the builder's trees spread their own registers by up to
-0.6 ns in the lane region, and the clone pass moves drivers after the
+three 900 um hops. The skew between registers that exchange data, 0.325 ns,
+is just over the plan's 0.3 ns: the builder's trees spread their own
+registers by up to 0.43 ns in the lane region before routing
+(reports/clock_regions.rpt), and the clone pass moves drivers after the
 builder has balanced them. Port budgets count from the mean clock arrival
 at the registers, so the insertion delay from the pin does not consume
-them. Level 12 holds only the clkbuf_16 of one macro clock pin, whose leaf
-buffer is on level 11.
+them.
 
 
 13 Timing
@@ -665,10 +664,11 @@ nearest leaf of the ungated tree lies hundreds of micrometres away, and a
 spare flop there stretched it to 740 um (runs/signoff23). The two flops of
 a group with no directly clocked register within 60 um, the tree builder's
 cluster diameter, therefore stand in a row of their own beside the nearest
-such register, and the rest of the group stays on the grid. Such groups lie
-mostly in the write strips by the snapshot and channel buffer macros and
-between cstate0 and the north posterior macros. A change that uses one of
-those flops reaches it in metal.
+such register, and the rest of the group stays on the grid. Such groups
+lie in the write strips by the snapshot and channel buffer macros, between
+cstate0 and the north posterior macros, and a few in the west band and the
+lane region (17 in runs/signoff26). A change that uses one of those flops
+reaches it in metal.
 
 16.2 Layer revision cells
 -------------------------
@@ -701,24 +701,25 @@ the release under a frozen table.
 16.4 Figures
 ------------
 
-The figures of the first layout with spare groups, runs/signoff23 (the
-release 1.3 base, not released), are listed below, from
-scripts/spare_report.py and the sign-off on the final database. Section 12
-keeps the clock figures of release 1.2.
+The figures of the release 1.3 layout, runs/signoff26, are listed below,
+from scripts/spare_report.py and the sign-off on the final database.
 
 ======================================== ===============================
-Figure                                   runs/signoff23
+Figure                                   runs/signoff26
 ======================================== ===============================
 Spare groups                             66 (16 cells each)
 Spare cells, area                        1,056 cells, 8,695 um2
-Largest register distance to a group     143.4 um (bound 150 um)
-Utilization with and without spares      47.69% and 47.55%
+Groups with their flops apart            17
+Largest register distance to a group     143.2 um (bound 150 um)
+Spare flop to ungated register, worst    65.4 um (bound 120 um)
+Utilization with and without spares      47.64% and 47.50%
 Revision cells                           8, FIRM, one row at y 179.5 um
 Spare flops, repair sized up             7 of 132
-Clock-pin slew at tt (clocks check)      159.8 ps on 3 of 7,121 pins,
-                                         limit 150 ps
+Clock-pin slew at tt (clocks check)      127.4 ps on the worst of 7,121
+                                         pins, limit 150 ps
 ======================================== ===============================
 
-The three clock pins over the limit are spare flops by snap0, where every
-register is behind a snapshot clock gate, so the north region's ungated
-tree joins them to chbuf0's read registers on one 740 um leaf.
+The first layout with spare groups, runs/signoff23, missed the clock-pin
+slew at tt with 159.8 ps: two spare flops by snap0 shared a 740 um leaf
+with chbuf0's read registers, and one lane register sat alone on a net
+above the leaf buffers (runs/signoff25 gives the diagnosis).

@@ -81,3 +81,7 @@ signoff24,make from the clock stage on a copy of the runs/signoff23 build at c6b
 eco01,make eco-signoff of eco/rehearsal on the runs/signoff23 layout at e5c305f with ECO_SIGNOFF_FLAGS=--record (9 spare cells; 22 nets routed; 0 untouched nets routed again; ECO METAL PASS; SIGNOFF FAIL 29 passed: only the base layout's clock-pin slew at tt; equiv and frozen pass),0.126,0.000,0.016,0,0,490049
 signoff23t,trial of the second eco_round attempt on the stopped 6_4_paths database of runs/signoff23 at six threads with _11097_ and read_data[27] routed from global routing on (0 violations in 346 s; led to commit bace464),,,,0,0,
 eco01t,trials of flow/eco_metal.py on the runs/signoff23 6_2 database at four threads (first change stopped on a met2 antenna at output262/A with no spare diode near; 800 um net into a mux input kept a met4 antenna with two spare diodes; three buf_4 cleared it; equivalence passed and failed as it should on a swapped mux input),,,,0,0,
+signoff25,make signoff from a clean checkout of 190f390 at eight threads (spare flops of 17 groups beside directly clocked registers; 14 registers moved from upper tree nets to leaves; SIGNOFF FAIL 28 passed: setup -0.754 ns at ss on two nets that global routing sent round cstate1; clock-pin slew at tt 127.4 ps passes and the pending row covers nothing; spare report passes),-0.754,-2.971,0.031,0,0,487650
+signoff25t,trials on the runs/signoff25 build at four threads (net1898 routed alone from global routing in an ECO session: 2235 -> 483 um; first ECO round with the detour step of e78db8b: net1898 and net4337 routed in 553 and 609 um; the clock-stage estimate of tt clock-pin slew on the runs/signoff23 placement 185 -> 123 ps),,,,0,0,
+signoff26,make signoff from a clean checkout of e78db8b at eight threads; clone moved to 29a2406 (pending emptied; documents only) before the sign-off (ECO round 1 routed the two detours again: 553 and 609 um; SIGNOFF PASS 30 passed; every own check passes; rehearsal ECO SIGNOFF PASS),0.109,0.000,0.027,0,0,487086
+eco02,make eco-signoff of eco/rehearsal on the runs/signoff26 layout within its make signoff (9 spare cells; 22 nets routed; 0 untouched nets routed again; ECO METAL PASS; 1080 dont_touch marks set again; SIGNOFF PASS 30 passed with frozen and equiv),0.109,0.000,0.027,0,0,487086

@@ -1,31 +1,31 @@
 name,figure,value
 addax_ldpc,bench_frame_cycles,10924
 addax_ldpc,bench_iteration_cycles,517
-addax_ldpc,cell_area_um2,490049
+addax_ldpc,cell_area_um2,487086
 addax_ldpc,core_area_um2,6.20704e+06
 addax_ldpc,die_area_um2,6.40418e+06
 addax_ldpc,excepted_endpoints,3600
 addax_ldpc,exceptions,16
-addax_ldpc,hold_slack_ns,0.016317
+addax_ldpc,hold_slack_ns,0.026616
 addax_ldpc,max_delays_ns,13.333
 addax_ldpc,period_ns,13.333
-addax_ldpc,power_mw,135.284
-addax_ldpc,setup_slack_ns,0.125553
+addax_ldpc,power_mw,134.784
+addax_ldpc,setup_slack_ns,0.108548
 addax_ldpc,synth_cells,31382
 addax_ldpc,timed_endpoints,31877
-addax_ldpc,wire_length_um,2.85516e+06
+addax_ldpc,wire_length_um,2.81801e+06
 eco_rehearsal,bench_frame_cycles,10924
 eco_rehearsal,bench_iteration_cycles,517
-eco_rehearsal,cell_area_um2,490049
+eco_rehearsal,cell_area_um2,487086
 eco_rehearsal,core_area_um2,6.20704e+06
 eco_rehearsal,die_area_um2,6.40418e+06
 eco_rehearsal,excepted_endpoints,3602
 eco_rehearsal,exceptions,16
-eco_rehearsal,hold_slack_ns,0.01633
+eco_rehearsal,hold_slack_ns,0.026616
 eco_rehearsal,max_delays_ns,13.333
 eco_rehearsal,period_ns,13.333
-eco_rehearsal,power_mw,135.285
-eco_rehearsal,setup_slack_ns,0.125757
+eco_rehearsal,power_mw,134.786
+eco_rehearsal,setup_slack_ns,0.108727
 eco_rehearsal,synth_cells,31331
 eco_rehearsal,timed_endpoints,31881
-eco_rehearsal,wire_length_um,2.85687e+06
+eco_rehearsal,wire_length_um,2.81973e+06

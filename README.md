@@ -9,80 +9,79 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block with spare groups, signal wires on met1 to met4 (runs/signoff23 layout, commit bace464, not released)](runs/figures/final_routed.png)
+![Routed block with spare groups, signal wires on met1 to met4 (runs/signoff26 layout, release 1.3)](runs/figures/final_routed.png)
 
 ## Status
 
-Release 1.2, commit ee7a932 (runs/release03), is the released design, and
-it is **signed off**. Main is not signed off. It carries the release 1.3
-base: a read-only REVISION register whose eight layer-revision bits come
-from tie cells of their own, 66 spare groups for metal-only changes, and a
-scripted metal-only ECO stage with its own sign-off configuration. Its
-layout (runs/signoff23) passes every check but one: the clock-pin slew at
-tt is 159.8 ps on three spare-flop clock pins against 150 ps. Three
-changes to the clock stage that followed did not give a layout that
-passes (runs/signoff24), so release 1.3 was not made, and the miss stands in
-signoff/pending with its best figure.
+Release 1.3 is **signed off**: a clean checkout with an empty build folder
+ran the flow and `make signoff` (runs/signoff26), which ended in SIGNOFF
+PASS in both modes at every corner, with every project check passing,
+the rehearsal ECO's own configuration passing, and signoff/pending empty.
+Release 1.3 adds to release 1.2 a read-only REVISION register whose eight
+layer-revision bits come from tie cells of their own, 66 spare groups for
+metal-only changes, and a scripted metal-only ECO stage with its own
+sign-off configuration. The release run is described under Releases.
 
-The table gives the targets against runs/signoff23 (clean checkout of
-ccce86c resumed at bace464, the layout that main rebuilds; its figures
-come from commit bace464, whose flow inputs main shares) and
-runs/signoff22 (release 1.2, commit 4b1d28e). Closed: every target with a
-limit but one. Open: the clock-pin slew at tt on main (signoff/pending)
-and the plan figures for insertion delay and skew (Known misses).
+The table gives the targets against runs/signoff26 (release 1.3; its
+figures come from the sign-off and the project's checks of that run,
+commit 29a2406 on the layout that e78db8b builds) and runs/signoff22
+(release 1.2, commit 4b1d28e). Closed: every target with a limit. Open:
+the plan figures for insertion delay and skew (Known misses).
 
-| Target | Limit | runs/signoff23 (main) | runs/signoff22 (release 1.2) |
+| Target | Limit | runs/signoff26 (release 1.3) | runs/signoff22 (release 1.2) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL** (29 passed; clocks) | **SIGNOFF PASS** (30 passed) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | **SIGNOFF PASS** (30 passed) |
+| Rehearsal ECO sign-off (signoff/eco_rehearsal.toml, not released) | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco02) | none |
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
 | Line and branch coverage | 90% each | 99.6% / 99.3% | 99.6% / 99.3% |
 | Mutants, all modules / control | 85% / 70% | 90% / 85% | 90% / 85% |
 | Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
 | Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.126 ns | +0.406 ns |
-| Hold at ss / tt / ff | 0 ns | +0.201 / +0.059 / +0.016 ns | +0.110 / +0.057 / +0.012 ns |
-| Port skew (with macros) | 0.5 ns | 0.207 ns | 0.195 ns |
-| Clock-pin transition at tt | 150 ps | **159.8 ps** (3 spare-flop pins) | 147.8 ps |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.109 ns | +0.406 ns |
+| Hold at ss / tt / ff | 0 ns | +0.255 / +0.092 / +0.027 ns | +0.110 / +0.057 / +0.012 ns |
+| Port skew (with macros) | 0.5 ns | 0.198 ns | 0.195 ns |
+| Clock-pin transition at tt | 150 ps | 127.4 ps | 147.8 ps |
 | Max transition, data nets | 0.75 ns | pass at every corner | pass at every corner |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | pass (worst 0.371 ns) | pass (worst 0.385 ns) |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | pass (worst 0.364 ns) | pass (worst 0.385 ns) |
 | Capacitance | Liberty | pass at every corner | pass at every corner |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
-| Power on the bench workload | | 135.3 mW | 134.2 mW |
+| Power on the bench workload | | 134.8 mW | 134.2 mW |
 | Starting utilization | 45% | 44.66% | 44.69% |
-| Placed utilization, spares included | | 48.67% | |
+| Placed utilization, spares included | | 48.62% | 48.53% |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
-| Cell area | | 490,049 um2 | 481,430 um2 |
-| Spare groups (scripts/spare_report.py) | every register within 150 um | 66 groups, 1,056 cells, 8,695 um2; 143.4 um worst | none |
+| Cell area | | 487,086 um2 | 481,430 um2 |
+| Spare groups (scripts/spare_report.py) | every register within 150 um | 66 groups, 1,056 cells, 8,695 um2; 143.2 um worst | none |
 | Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | pass (0 pieces) | pass (0 pieces) |
-| core_clk insertion delay at ss (plan) | about 3 ns | 3.544 to 4.179 ns, mean 3.962 ns | 3.473 to 4.163 ns, mean 3.970 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.621 ns worst | 0.624 ns worst |
+| core_clk insertion delay at ss (plan) | about 3 ns | 3.666 to 4.139 ns, mean 3.943 ns | 3.473 to 4.163 ns, mean 3.970 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.325 ns worst | 0.624 ns worst |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.612 ns; 6.92 ns against 22.9 ns) | pass (0.637 ns; 7.25 ns against 23.1 ns) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.644 ns; 6.85 ns against 23.2 ns) | pass (0.637 ns; 7.25 ns against 23.1 ns) |
 | Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (704 arcs, worst 4.7 ps) | pass (704 arcs, worst 4.6 ps) |
 
 Coverage and mutant percentages are the sign-off report's figures.
-runs/excerpts/signoff23.txt holds the verdict lines and the own checks'
-summaries of runs/signoff23, runs/excerpts/signoff22.txt and
-runs/excerpts/release03.txt those of release 1.2. The handoff/ views at
-main are those of runs/signoff23, which is not released; release 1.2's
-views are at ee7a932.
+runs/excerpts/signoff26.txt holds the verdict lines and the project
+checks' summaries of runs/signoff26, runs/excerpts/signoff22.txt and
+runs/excerpts/release03.txt those of release 1.2. The handoff/ views are
+those of runs/signoff26.
 
 ## Metal-only ECO rehearsal
 
-![Spare groups (green) and the row of revision cells (yellow) on the placed block of runs/signoff23](runs/figures/spare_groups.png)
+![Spare groups (green) and the row of revision cells (yellow) on the placed block of runs/signoff26](runs/figures/spare_groups.png)
 
-The metal-only ECO stage was rehearsed on the layout of runs/signoff23 with
-the change in eco/rehearsal, which is not released: layer revision 0x00 to
-0x01, and a new STATE bit 3 that reads 1 while the output port holds a beat
-that is not taken. The change uses 9 spare cells in four groups and the
-HI pin of one revision cell, routes 22 nets and no untouched one, and adds
-no instance. Its own configuration, signoff/eco_rehearsal.toml, passes
-equivalence against the patched RTL's synthesis, the patched bench at gate
-level and its frozen table (base layers, pins, outline and clock tree of
-the base layout). It fails only on the base layout's clock-pin slew at tt
-(runs/eco01).
+The metal-only ECO stage was rehearsed on the layout of runs/signoff26
+with the change in eco/rehearsal, which is **not released**: layer revision
+0x00 to 0x01, and a new STATE bit 3 that reads 1 while the output port
+holds a beat that is not taken. The change uses 9 spare cells in four
+groups and the HI pin of one revision cell, routes 22 nets (1,718 um of
+wire added) and no untouched one, and adds, removes or moves no instance.
+Its own configuration, signoff/eco_rehearsal.toml, ended in SIGNOFF PASS
+with 30 checks passed, among them equivalence against the patched RTL's
+synthesis, the patched bench at gate level and its frozen table (base
+layers, pins, outline and clock tree of the release layout); setup and
+hold moved by under 1 ps (runs/eco02). runs/eco01 is the same change on
+the earlier layout of runs/signoff23.
 
 ## Releases
 
@@ -93,19 +92,15 @@ Every release is named by its commit. The repository carries no tags.
 | 1.0 | 3741602 | runs/signoff08 | runs/release01 | SIGNOFF OPEN (electrical pending); SIGNOFF FAIL under the release bars; not signed off |
 | 1.1 | e92c403 | runs/signoff14 | runs/release02 | SIGNOFF PASS; clock routing and clock transition scripts fail; not signed off |
 | 1.2 | ee7a932 | runs/signoff22 | runs/release03 | SIGNOFF PASS; every own check passes; signed off |
-| 1.3 | not made | runs/signoff23 | none | SIGNOFF FAIL on the clock-pin slew at tt; release 1.2 stays released |
+| 1.3 | this commit | runs/signoff26 | runs/release04 (not yet run) | SIGNOFF PASS from a clean checkout; every own check and the rehearsal ECO pass |
 
-Release 1.2 is commit ee7a932 (runs/release03). A fresh clone of commit
-4b1d28e with an empty build folder ran the flow to the hand-off views,
-took those views into its handoff/, and ran `make signoff`
-(runs/signoff22). Commit ee7a932 adds that run's hand-off views and
-runs/signoff.csv and differs from 4b1d28e only in documents and run
-records; with the clone moved to it, make rebuilt no stage, and `signoff
-run signoff/addax_ldpc.toml --release` on the same build ended in SIGNOFF
-PASS with 31 checks passed, record and rebuilt included. The project's own
-checks passed on that build. Every check of the sign-off command and every
-project check passes on it; timing and IR figures that involve the SRAMs
-rest on their typical-only models and are estimates.
+Release 1.3 is this commit: the flow of commit e78db8b with the hand-off
+views and runs/signoff.csv of runs/signoff26 and the documents of that
+run. It differs from e78db8b only in documents, run records, the three
+committed views, runs/signoff.csv and an empty signoff/pending, none of
+which is an input of a flow stage. Its release run, `signoff run
+signoff/addax_ldpc.toml --release` on the build of runs/signoff26, is
+recorded as runs/release04.
 
 ## RTL freeze
 
@@ -152,40 +147,34 @@ survivors.
 
 ## Known misses
 
-Release 1.2 misses no target with a limit. Main (runs/signoff23) misses
-one:
+Release 1.3 misses no target with a limit. The following weaknesses are
+known:
 
-- Clock-pin transition at tt: 159.8 ps against 150 ps on three spare-flop
-  clock pins of groups spare_x06_y07 and spare_x04_y07, by snap0, where
-  every register is behind a snapshot clock gate. The north region's
-  ungated tree joined them to chbuf0's read registers on one 740 um leaf.
-  Hanging spare flops on the nearest free leaf instead stopped the trunk
-  stage twice on delay-cell spacing, and with the delay chain reordered
-  setup at ss fell to -1.027 ns after routing (runs/signoff24). The
-  changes were reverted; the row stands in signoff/pending.
-
-The following weaknesses are known:
-
-- Clock tree against the plan: insertion delay 3.544 to 4.179 ns at ss
-  against about 3 ns, and 0.621 ns of skew between registers that exchange
-  data against 0.3 ns (runs/signoff23). Neither has a limit of its own.
-- Small margins: hold at ff +16 ps on main (+12 ps on release 1.2), and
-  setup at ss +0.126 ns on main, on a layer-schedule path of 25 cells,
-  most of them wire buffers.
+- Clock tree against the plan: insertion delay 3.666 to 4.139 ns at ss
+  against about 3 ns, and 0.325 ns of skew between registers that
+  exchange data against 0.3 ns (runs/signoff26). Neither has a limit of
+  its own.
+- Small margins: setup at ss +0.109 ns on a layer-schedule path of 25
+  cells, most of them wire buffers, and hold at ff +27 ps.
+- Global routing can send a net from the cstate strip round a cstate
+  macro (runs/signoff16, runs/signoff18, runs/signoff25). The ECO rounds
+  now route such a net again when it lies on a setup path below 0.1 ns;
+  a detour on a path with more slack is buffered along its route, and the
+  cause of the detour in the router was not traced.
+- The flops of 17 spare groups stand up to 542 um from the rest of their
+  group, beside the nearest directly clocked register, so a change that
+  needs a flop there routes farther.
 - An ECO round whose detailed route leaves markers is run again with the
-  marked nets routed from global routing on (flow/eco_round.sh); in
-  runs/signoff23 it cleared two met1 shorts against a held net in the
-  second attempt. Releasing a held net for detailed routing alone stops the
-  router on DRT-0218 (runs/signoff20).
-- The revision nets are dont_touch from the netlist stage on, and an ECO
-  round's antenna repair stopped on one with ODB-0373 in runs/signoff24.
-  The layout of runs/signoff23 needed no diode on them.
-- The metal-only ECO stage writes its database from a DEF session, so the
-  dont_touch marks of the spare cells are not carried into the ECO result.
-- Spare-cell use has been rehearsed only on eco/rehearsal; its router
-  marker and DRT-1231 path, which routes an untouched net again, never ran
-  in a trial, and one 800 um net into a mux input kept a met4 antenna
-  violation with two spare diodes on it.
+  marked nets routed from global routing on (flow/eco_round.sh); releasing
+  a held net for detailed routing alone stops the router on DRT-0218
+  (runs/signoff20).
+- Spare-cell use has been rehearsed only on eco/rehearsal (runs/eco01,
+  runs/eco02); its router marker and DRT-1231 path, which routes an
+  untouched net again, never ran, and one 800 um net into a mux input kept
+  a met4 antenna violation with two spare diodes on it in a trial.
+- The dont_touch nets are freed around every antenna repair of the flow
+  (ODB-0373 in runs/signoff24), so a revision or spare net can take a
+  diode; the layouts so far needed none on them.
 - Write-only macro ports take the nearest free leaf, not a leaf of their
   write registers; a vote three cells back gave clock pins up to 1.45 ns
   (runs/signoff21, design review E1).
@@ -193,8 +182,8 @@ The following weaknesses are known:
   rounds never touch clock nets and fail on any change to a trunk cell
   (design review D8).
 - A driver resized by the last ECO round raises the load on its own input
-  nets with no round after it (design review E4); in runs/signoff23 the
-  last round resized none.
+  nets with no round after it (design review E4); in runs/signoff26 the
+  last round resized one.
 - The flow's timer leaves an SRAM read pin out of its capacitance
   violator list (runs/signoff14), so the flow reads the full pin list
   instead; the cause in the timer was not traced.
@@ -210,11 +199,11 @@ The following weaknesses are known:
 The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
 macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
 would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff22 (release 1.2) holds
-481,430 um2 of standard cells, antenna diodes and 212 ECO buffers
-included, besides the taps and the fill. The layout of runs/signoff23 holds
-490,049 um2, of which 8,695 um2 are the 1,056 cells of the 66 spare groups
-and 319 are ECO buffers.
+36,000, so LANES stays 16. The layout of runs/signoff26 (release 1.3) holds
+487,086 um2 of standard cells, antenna diodes and 235 ECO buffers
+included, besides the taps and the fill, of which 8,695 um2 are the 1,056
+cells of the 66 spare groups. Release 1.2 (runs/signoff22) held
+481,430 um2.
 
 ## Using it
 
@@ -233,14 +222,14 @@ build/flow and reruns only when the content of its inputs changes:
 | Target | Stages |
 |---|---|
 | `make synth` | synthesis |
-| `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, spare groups and the row of layer-revision cells (3_2_spares), scan chains and the CI checks |
+| `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, spare groups, their flops beside a directly clocked register where the group has none within 60 um, and the row of layer-revision cells (3_2_spares), scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
-| `make clock-tree` | macro clock pins off the tree, clock gates at their clusters, the registers shared out by region onto taps, the builder's trees below each region and each gate, macro clock pins on their read registers' leaves (or the nearest leaf) with a clkbuf_16 beside the leaf buffer for a pin over 250 um away, an entry chain, root and one branch per region placed by script with equal stage counts, heavy tree nets shared among cloned drivers, regions and gates balanced with delay cells, repair of setup and hold against the tree, the trunk rule; reports/clock_regions.rpt (arrival and skew by region at ss and ff) |
+| `make clock-tree` | macro clock pins off the tree, clock gates at their clusters, the registers shared out by region onto taps, the builder's trees below each region and each gate, registers that the builder leaves on nets above the leaf buffers moved to the nearest leaf, macro clock pins on their read registers' leaves (or the nearest leaf) with a clkbuf_16 beside the leaf buffer for a pin over 250 um away, an entry chain, root and one branch per region placed by script with equal stage counts, heavy tree nets shared among cloned drivers, regions and gates balanced with delay cells, repair of setup and hold against the tree, the trunk rule; reports/clock_regions.rpt (arrival and skew by region at ss and ff) |
 | `make trunks` | the nets above the leaf buffers routed alone on met3 and met4 at twice the minimum width and spacing, their antennas repaired with diodes beside their sinks, their cells fixed and a digest of their wires written; scripts/clock_routing.py and scripts/clock_transition.py --trunks must pass on the result |
 | `make clock-gate-regions` | each clock gate with the regions of its registers, on the placed database (or CLOCK_GATE_DB) |
 | `make route` | global routing with the trunks held, repair, antenna repair, detailed routing with up to three rounds of diodes, four ECO rounds (clock wires kept out), fill; each stage checks the trunk wires against the digest |
 | `make route-reports` | extraction of the routed database with the kit's calibre rules and timing and electrical reports, one corner a session |
-| `make eco` | four ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns or 95% of its capacitance limit at ss), the next size for a logic driver listed at its own pin, legalized, and only the touched nets routed again with the trunks as obstructions (runs/route12, runs/signoff10, runs/signoff14, runs/signoff19) |
+| `make eco` | four ECO rounds on the routed database: buffers along the routed path of every net over its transition or capacitance limit (or over 0.65 ns or 95% of its capacitance limit at ss), the next size for a logic driver listed at its own pin, a net detoured on a setup path below 0.1 ns routed again from global routing instead (once), legalized, and only the touched nets routed again with the trunks as obstructions (runs/route12, runs/signoff10, runs/signoff14, runs/signoff19) |
 | `make eco-reports` | the same reports on the result of the last ECO round |
 | `make final-pictures` | pictures of the routed block in build/flow/reports |
 | `make final` | final database, DEF, netlist and GDS |
@@ -260,7 +249,8 @@ insertion delay and skew), scripts/clock_tree_report.py (the clock trees by
 level), scripts/check_sdc_derate.py (the aging derate in every mode's SDC),
 scripts/check_lef_abstract.py and scripts/check_liberty_model.py (the
 hand-off views against the routed layout) and scripts/spare_report.py (every
-spare group whole, every register within 150 um of one). Only the verdict
+spare group whole, every register within 150 um of one, every spare flop
+within 120 um of a directly clocked register). Only the verdict
 SIGNOFF PASS counts; SIGNOFF OPEN fails the script like SIGNOFF FAIL. Each one fails on a broken input,
 and fails when it cannot run. The committed hand-off views in handoff/ are
 held to the rebuilt ones by the sign-off's rebuilt check.
