@@ -20,7 +20,9 @@ the rehearsal ECO's own configuration passing, and signoff/pending empty.
 Release 1.3 adds to release 1.2 a read-only REVISION register whose eight
 layer-revision bits come from tie cells of their own, 66 spare groups for
 metal-only changes, and a scripted metal-only ECO stage with its own
-sign-off configuration. The release run is described under Releases.
+sign-off configuration. Release 1.3 is commit d74e73e (runs/release04),
+described under Releases; this README's figures come from runs/signoff26
+and runs/release04.
 
 The table gives the targets against runs/signoff26 (release 1.3; its
 figures come from the sign-off and the project's checks of that run,
@@ -92,15 +94,24 @@ Every release is named by its commit. The repository carries no tags.
 | 1.0 | 3741602 | runs/signoff08 | runs/release01 | SIGNOFF OPEN (electrical pending); SIGNOFF FAIL under the release bars; not signed off |
 | 1.1 | e92c403 | runs/signoff14 | runs/release02 | SIGNOFF PASS; clock routing and clock transition scripts fail; not signed off |
 | 1.2 | ee7a932 | runs/signoff22 | runs/release03 | SIGNOFF PASS; every own check passes; signed off |
-| 1.3 | this commit | runs/signoff26 | runs/release04 (not yet run) | SIGNOFF PASS from a clean checkout; every own check and the rehearsal ECO pass |
+| 1.3 | d74e73e | runs/signoff26 | runs/release04 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
 
-Release 1.3 is this commit: the flow of commit e78db8b with the hand-off
-views and runs/signoff.csv of runs/signoff26 and the documents of that
-run. It differs from e78db8b only in documents, run records, the three
-committed views, runs/signoff.csv and an empty signoff/pending, none of
-which is an input of a flow stage. Its release run, `signoff run
-signoff/addax_ldpc.toml --release` on the build of runs/signoff26, is
-recorded as runs/release04.
+Release 1.3 is commit d74e73e (runs/release04). A fresh clone of commit
+e78db8b with an empty build folder ran the flow to the hand-off views,
+took those views into its handoff/, and ran `make signoff`
+(runs/signoff26); before the sign-off the clone was moved to 29a2406,
+which empties signoff/pending and changes only documents. Commit d74e73e
+adds that run's hand-off views and runs/signoff.csv and differs from
+e78db8b only in documents, run records, views, csv and the empty pending
+file; with the clone moved to it, make rebuilt no stage, and `signoff run
+signoff/addax_ldpc.toml --release` on the same build ended in SIGNOFF
+PASS with 31 checks passed, record and rebuilt included. Every check of
+the sign-off command and every project check passes on it, and the
+rehearsal ECO's own configuration passes on its layout; timing and IR
+figures that involve the SRAMs rest on their typical-only models and are
+estimates. The release run was not a second clean checkout of d74e73e.
+Release 1.2, commit ee7a932 (runs/release03), had no spare cells and no
+REVISION register.
 
 ## RTL freeze
 
