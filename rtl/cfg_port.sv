@@ -48,38 +48,41 @@ module cfg_port (
 
   // The phase is {cfg_ack, request}: idle 00, waiting 01, done 10.
   logic acknowledge_seen;
+  logic port_idle;
   logic start;
   logic finish;
   logic release_ack;
+  logic request_next;
+  logic cfg_ack_next;
 
-  sync_2ff #(.WIDTH(1)) u_acknowledge_sync (
+  // The acknowledge synchronizer resets to 1, so the port waits after its
+  // reset until it has seen the acknowledge low.
+  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_acknowledge_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
 
-  assign start = ~request & ~cfg_ack & pin_req & ~acknowledge_seen;
+  // start loads the held request, which has no reset. port_idle stands in
+  // for ~request & ~cfg_ack in a flop that the reset clears, so every term
+  // of start falls as the reset asserts, in whatever order it reaches them.
+  assign start = pin_req & port_idle & ~acknowledge_seen;
   assign finish = request & acknowledge_seen;
   assign release_ack = cfg_ack & ~pin_req & ~acknowledge_seen;
+  assign request_next = start | (request & ~finish);
+  assign cfg_ack_next = finish | (cfg_ack & ~release_ack);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;
       cfg_ack <= 1'b0;
+      port_idle <= 1'b0;
       cfg_rdata <= 32'd0;
     end else begin
-      if (start) begin
-        request <= 1'b1;
-      end else if (finish) begin
-        request <= 1'b0;
-      end
-
-      if (finish) begin
-        cfg_ack <= 1'b1;
-      end else if (release_ack) begin
-        cfg_ack <= 1'b0;
-      end
+      request <= request_next;
+      cfg_ack <= cfg_ack_next;
+      port_idle <= ~request_next & ~cfg_ack_next;
 
       if (finish & ~held_we) begin
         cfg_rdata <= read_data;

@@ -40,7 +40,7 @@ module register_bank (
   localparam logic [5:0]  ADDR_SCRATCH          = 6'h0A;
   localparam logic [5:0]  ADDR_REVISION         = 6'h0B;
   localparam logic [31:0] ID_VALUE              = 32'h4C445043;
-  localparam logic [7:0]  BASE_REVISION         = 8'h01;
+  localparam logic [7:0]  BASE_REVISION         = 8'h02;
   localparam logic [7:0]  LAYER_REVISION        = 8'h00;
 
   // --------------------------------------------------------------------------
@@ -49,6 +49,7 @@ module register_bank (
 
   // held_* come from the cfg_clk side and are stable while request is high.
   logic request_seen;
+  logic access_ready;
   logic access;
   logic write;
   logic read;
@@ -60,17 +61,22 @@ module register_bank (
     .q     (request_seen)
   );
 
-  assign access = request_seen & ~acknowledge;
-  assign write = access & held_we;
-  assign read = access & ~held_we;
-
+  // access_ready is ~acknowledge held in a flop of its own that the reset
+  // clears. Both terms of access then fall as the reset asserts, in whatever
+  // order it reaches them, so read_data cannot load during the assertion.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+      access_ready <= 1'b0;
     end else begin
       acknowledge <= request_seen;
+      access_ready <= ~request_seen;
     end
   end
+
+  assign access = request_seen & access_ready;
+  assign write = access & held_we;
+  assign read = access & ~held_we;
 
   // --------------------------------------------------------------------------
   // Events

@@ -25,6 +25,10 @@ fi
 
 python3 scripts/check_sdc_derate.py || status=1
 
+# Register port unit bench, with the reset order cases, one seed
+bash tb/unit/ports/run_port_units.sh 1 > build/ci/port_units.log 2>&1 || status=1
+cat build/ci/port_units.log
+
 # ----------------------------------------------------------------------------
 # Sign-off function checks, in the background
 # ----------------------------------------------------------------------------

@@ -35,7 +35,7 @@ module addax_ldpc_tb;
   localparam logic [5:0] ADDR_REVISION          = 6'h0B;
 
   localparam logic [31:0] ID_VALUE              = 32'h4C445043;
-  localparam logic [7:0]  BASE_REVISION         = 8'h01;
+  localparam logic [7:0]  BASE_REVISION         = 8'h02;
   localparam logic [7:0]  LAYER_REVISION        = 8'h00;
   localparam logic [31:0] REVISION_VALUE        = {16'd0, BASE_REVISION, LAYER_REVISION};
   localparam logic [31:0] CONTROL_RESET         = 32'h0000_0314;

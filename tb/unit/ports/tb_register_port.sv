@@ -190,7 +190,7 @@ module tb_register_port;
     case (addr)
       6'h02: return {29'd0, input_held, state_search, state_busy};
       6'h09: return {22'd0, iteration_cycles};
-      6'h0B: return 32'h0000_0100;
+      6'h0B: return 32'h0000_0200;
       default: return (addr <= 6'h0A) ? ref_regs[addr[3:0]] : 32'd0;
     endcase
   endfunction
@@ -263,8 +263,13 @@ module tb_register_port;
     end
   end
 
+  // off while a reset order case holds registers at their reset values
+  bit compare_on;
+
+  initial compare_on = 1'b1;
+
   always @(negedge core_clk) begin
-    for (int i = 0; i <= 10; i++) begin
+    if (compare_on) for (int i = 0; i <= 10; i++) begin
       if (i == 2 || i == 9) continue;
       if (dut_reg(i) !== ref_regs[i]) begin
         $display("ERROR %0t: register %0h is %08h, expected %08h", $realtime, i, dut_reg(i), ref_regs[i]);
@@ -402,6 +407,60 @@ module tb_register_port;
       errors++;
     end
     if (!core_rst_sync_n) late_acks++;
+  end
+
+  // cfg_ack rises at the fourth cfg_clk edge after the edge that first
+  // samples cfg_req high, or at the fifth when that edge is the first after
+  // the port's reset ends, since the port then waits for its acknowledge
+  // synchronizer. Transfers that a reset of either side meets are not timed.
+  int port_edges;
+  int sample_edge;
+  bit sampled;
+  bit reset_met;
+  int timed_transfers;
+  int timed_after_reset;
+
+  initial begin
+    port_edges = 0;
+    sampled = 0;
+    reset_met = 0;
+    timed_transfers = 0;
+    timed_after_reset = 0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_sync_n) begin
+      port_edges = 0;
+      sampled = 0;
+    end else begin
+      port_edges++;
+      if (!sampled && cfg_req && !cfg_ack) begin
+        sampled = 1;
+        sample_edge = port_edges;
+        reset_met = !core_rst_sync_n;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (sampled && !core_rst_sync_n) reset_met = 1;
+  end
+
+  always @(negedge core_rst_n) begin
+    if (sampled) reset_met = 1;
+  end
+
+  always @(posedge cfg_ack) begin
+    if (sampled && !reset_met) begin
+      if (port_edges - sample_edge != ((sample_edge == 1) ? 5 : 4)) begin
+        $display("ERROR %0t: cfg_ack at edge %0d after the edge that sampled cfg_req (edge %0d after the cfg reset)",
+                 $realtime, port_edges - sample_edge, sample_edge);
+        errors++;
+      end
+      timed_transfers++;
+      if (sample_edge == 1) timed_after_reset++;
+    end
+    sampled = 0;
   end
 
   // --------------------------------------------------------------------------
@@ -589,6 +648,154 @@ module tb_register_port;
   endtask
 
   // --------------------------------------------------------------------------
+  // Reset order cases
+  // --------------------------------------------------------------------------
+
+  // In simulation a reset clears every flop at one instant, while in the
+  // layout it reaches them through a tree with skew. Here a group of flops
+  // is forced to its reset value one clock edge before the reset reaches the
+  // rest, and the flops without reset that the other clock captures must not
+  // load in between.
+  int order_cases;
+
+  initial order_cases = 0;
+
+  // Core reset during a read of FRAMES_ACCEPTED, after the cfg side has
+  // caught the acknowledge. early_group 0 clears the acknowledge and the
+  // counters first, 1 the request synchronizer first.
+  task automatic core_order_case(input int early_group, input int edge_delay);
+    logic [31:0] value;
+    logic [31:0] expected;
+    int          cycles;
+
+    expected = 32'h5A00_0000 | 32'($urandom % 32'h00FF_FFFF) | 32'h1;
+    events_on = 1'b0;
+    transfer(1'b1, 6'h04, expected, value, 1'b0);
+    wait_cfg_edges(2);
+
+    drive_delay();
+    cur_we = 1'b0;
+    cur_addr = 6'h04;
+    cfg_we = 1'b0;
+    cfg_addr = 6'h04;
+    cfg_req = 1'b1;
+    @(posedge acknowledge);
+    @(posedge cfg_clk);
+    repeat (edge_delay) @(posedge core_clk);
+    @(negedge core_clk);
+    if (read_data !== expected) begin
+      $display("ERROR %0t: read_data %08h before the reset, expected %08h", $realtime, read_data, expected);
+      errors++;
+    end
+
+    compare_on = 1'b0;
+    if (early_group == 0) begin
+      force u_bank.acknowledge = 1'b0;
+      force u_bank.counter_low = '0;
+      force u_bank.counter_high = '0;
+      force u_bank.counter_carry = '0;
+    end else begin
+      force u_bank.request_seen = 1'b0;
+    end
+    @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    #(1.0);
+    release u_bank.acknowledge;
+    release u_bank.counter_low;
+    release u_bank.counter_high;
+    release u_bank.counter_carry;
+    release u_bank.request_seen;
+    @(negedge core_clk);
+    compare_on = 1'b1;
+
+    cycles = 0;
+    while (!cfg_ack) begin
+      @(posedge cfg_clk);
+      cycles++;
+      if (cycles > 20) begin
+        $fatal(1, "FAIL %0t: read across the core reset not acknowledged", $realtime);
+      end
+    end
+    value = cfg_rdata;
+    if (read_data !== expected || value !== expected) begin
+      $display("ERROR %0t: read across a core reset (group %0d first): read_data %08h, cfg_rdata %08h, expected %08h",
+               $realtime, early_group, read_data, value, expected);
+      errors++;
+    end
+
+    drive_delay();
+    cfg_req = 1'b0;
+    #(reset_length);
+    core_rst_n = 1'b1;
+    while (cfg_ack) @(posedge cfg_clk);
+    wait_cfg_edges(2);
+    events_on = 1'b1;
+    order_cases++;
+  endtask
+
+  // cfg reset while the core side holds the request, with the controller
+  // changing its address and data as its own reset begins. The reset reaches
+  // the request and acknowledge levels one cfg_clk edge before the rest, and
+  // the held request must not load until the reset ends.
+  task automatic cfg_order_case(input bit we);
+    logic [5:0]  held_addr_before;
+    logic [31:0] held_wdata_before;
+    bit          held_we_before;
+    realtime     reset_end;
+    logic [31:0] value;
+
+    drive_delay();
+    cur_we = we;
+    cur_addr = 6'h0A;
+    cur_wdata = 32'hC0DE_0000 | 32'($urandom % 16'hFFFF);
+    cfg_we = we;
+    cfg_addr = 6'h0A;
+    cfg_wdata = cur_wdata;
+    cfg_req = 1'b1;
+    @(posedge request);
+    #(5.0);
+    cfg_we = ~we;
+    cfg_addr = 6'h01;
+    cfg_wdata = ~cur_wdata;
+    @(posedge cfg_clk);
+    #(5.0);
+    held_we_before = held_we;
+    held_addr_before = held_addr;
+    held_wdata_before = held_wdata;
+
+    force u_port.request = 1'b0;
+    force u_port.cfg_ack = 1'b0;
+    @(posedge cfg_clk);
+    #(5.0);
+    cfg_rst_n = 1'b0;
+    cfg_req = 1'b0;
+    #(1.0);
+    release u_port.request;
+    release u_port.cfg_ack;
+    reset_end = $realtime + reset_length;
+    while ($realtime < reset_end) begin
+      if (held_we !== held_we_before || held_addr !== held_addr_before || held_wdata !== held_wdata_before) begin
+        $display("ERROR %0t: held request loaded in a cfg reset: we=%0b addr=%0h data=%08h, was we=%0b addr=%0h data=%08h",
+                 $realtime, held_we, held_addr, held_wdata, held_we_before, held_addr_before, held_wdata_before);
+        errors++;
+        break;
+      end
+      #(1.0);
+    end
+    #(reset_end - $realtime);
+    cfg_rst_n = 1'b1;
+    wait_cfg_edges(3);
+
+    // the controller repeats the write it saw no acknowledge for
+    if (we) begin
+      transfer(1'b1, 6'h0A, cur_wdata, value, 1'b0);
+    end
+    checked_read(6'h0A);
+    order_cases++;
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -635,6 +842,21 @@ module tb_register_port;
     $display("reset cases: %0d at %0.1f ns, %0d retries, %0d acknowledges during a core reset",
              3 * offset_count * 2, reset_length, retries, late_acks);
     $display("core accesses %0d, cfg read captures %0d", access_total, capture_total);
+
+    // reset reaching one group of flops an edge before the rest
+    for (int edge_delay = 0; edge_delay < 4; edge_delay++) begin
+      core_order_case(0, edge_delay);
+      core_order_case(1, edge_delay);
+    end
+    cfg_order_case(1'b0);
+    cfg_order_case(1'b1);
+    $display("reset order cases: %0d", order_cases);
+    $display("timed transfers: %0d, %0d of them sampled at the first edge after a cfg reset",
+             timed_transfers, timed_after_reset);
+    if (timed_transfers < traffic_count || timed_after_reset == 0) begin
+      $display("ERROR: too few timed transfers");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("PASS tb_register_port seed %0d", seed);
