@@ -10,8 +10,9 @@ through it. Each finding below gives the failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Rows S1 to S4 come
 from a second review of the plan. Rows G1 to G3 come from a review of
 release 1.2, and rows M1 to M5 from the review of the plan for ECO
-readiness that followed it. Section 2 gives the state of each covering
-test or run.
+readiness that followed it. Row P1 is a fault of the register port found in
+the RTL of release 1.3. Section 2 gives the state of each covering test or
+run.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +508,21 @@ to E6.
      - A grid of about 200 um, about 75 groups and 1,200 cells (about
        4%), every register within about 150 um of a group.
      - spare report (group count, cells, largest register distance)
+   * - P1
+     - A read of FRAMES_ACCEPTED holding V, with core_rst_n asserted after
+       the cfg side has caught the acknowledge. The reset clears
+       acknowledge before the request synchronizer, so the load enable
+       request_seen & ~acknowledge & ~held_we of read_data turns on, a
+       core_clk edge loads read_data from counters being cleared, and
+       cfg_rdata returns a mix of V and 0. The cfg side's start term, which
+       loads the held request, has the same form.
+     - major
+     - Every load enable of a flop without reset that the other clock
+       captures is an AND of flops that the same reset clears to the
+       disabled state (access_ready, port_idle, and an acknowledge
+       synchronizer that resets to 1).
+     - reset order cases of the register port unit bench, which force one
+       group of flops to its reset value an edge before the rest
 
 2 State of the covering tests
 =============================
@@ -636,4 +652,8 @@ M4  built; in runs/eco01 and runs/eco02 no marker or DRT-1231 named an
     untouched net, so the path that routes one again did not run
 M5  66 groups of 16 cells, 1,056 cells and 8,695 um2, every register within
     143.2 um of a group (runs/signoff26)
+P1  the reset order cases pass, and fail on the RTL of release 1.3 (four
+    reads returned 0, two held requests loaded in a cfg reset); the exact
+    cfg_ack edge check fails on an acknowledge synchronizer that resets to
+    0 (runs/rtl02)
 === =======================================================================

@@ -51,6 +51,7 @@ the dec_* output registers directly.
 A beat transfers on a rising edge of core_clk at which llr_valid and
 llr_ready are both high. llr_ready may fall at any time, whether or not
 llr_valid is high, and the source may change llr_data while llr_valid is low.
+The source may lower llr_valid before its beat is taken.
 A frame is 256 beats with llr_last on the 256th. Beat n of a frame carries
 symbols 8 n to 8 n + 7, the LLR of symbol 8 n + i in bits [6 i + 5 : 6 i]. The
 symbols are the variables 0 to 2047 of the code (the information bits u[0] to
@@ -117,6 +118,9 @@ Bits  Field       Meaning
                   modulo 16, the first being 0
 ===== =========== =======================================================
 
+The status word of a malformed frame holds only malformed and sequence, and
+every other field is 0.
+
 A failed frame (accepted and malformed both 0) carries the root decisions:
 from the posterior memory when the search was not entered, and from the
 channel buffer after an exhausted search.
@@ -137,10 +141,11 @@ cfg_clk. A transfer proceeds as follows.
 3. The controller lowers cfg_req.
 4. The block lowers cfg_ack. cfg_rdata holds until the next read completes.
 
-The controller must not raise cfg_req while cfg_ack is high. A transfer takes
-about seven cfg_clk cycles from cfg_req to cfg_ack, two for the pin
-registers and the request, two core_clk synchronizer stages and the access,
-and two cfg_clk synchronizer stages back.
+The controller must not raise cfg_req while cfg_ack is high. cfg_ack rises at
+the fourth cfg_clk edge after the edge that first samples cfg_req high. When
+that edge is the first after the cfg reset ends, cfg_ack rises at the fifth,
+because after its reset the port waits until its acknowledge synchronizer
+shows the acknowledge low.
 
 4.2 Registers
 -------------
@@ -155,7 +160,10 @@ Index Name             Access Reset      Content
 0x00  ID               RO     0x4C445043 block identifier
 0x01  CONTROL          RW     0x00000314 [5:0] iteration limit (0 acts as 1),
                                          [8] early stop, [9] search enable
-0x02  STATE            RO     0x00000000 [0] a frame is being decoded,
+0x02  STATE            RO     0x00000000 [0] a frame is being decoded or
+                                         output, from the take of its
+                                         channel buffer until its status
+                                         beat transfers,
                                          [1] the search is active,
                                          [2] both channel buffers are full
 0x03  FRAMES_RECEIVED  RW     0x00000000 frames ended by llr_last
@@ -166,10 +174,13 @@ Index Name             Access Reset      Content
 0x07  SEARCH_RESCUES   RW     0x00000000 accepted status beats with a
                                          non-zero depth
 0x08  LAST_STATUS      RO     0x00000000 the last status word transferred
-0x09  ITERATION_CYCLES RO     0x00000000 cycles between the first reads of
-                                         two iterations in the last run
+0x09  ITERATION_CYCLES RO     0x00000000 cycles from the first read of the
+                                         first iteration to that of the
+                                         second in the last decoding run,
+                                         or to where the second would start
+                                         in a run of one iteration
 0x0A  SCRATCH          RW     0x00000000 no function
-0x0B  REVISION         RO     0x00000100 [7:0] layer revision,
+0x0B  REVISION         RO     0x00000200 [7:0] layer revision,
                                          [15:8] base revision
 ===== ================ ====== ========== ====================================
 
@@ -178,7 +189,10 @@ except FRAMES_RECEIVED, which counts one cycle after the beat with llr_last is
 accepted.
 They wrap at 2^32.
 
-REVISION identifies the layout. The base revision is 0x01 and changes only
+A syndrome pass is not a decoding run, so it leaves ITERATION_CYCLES as it
+is.
+
+REVISION identifies the layout. The base revision is 0x02 and changes only
 with a new set of base layers. The layer revision is 0x00 and is raised by a
 change to the metal layers alone, because each of its bits is taken from the
 high or the low output of a tie cell of its own.
@@ -243,8 +257,9 @@ cfg_rst_n  The cfg side returns to idle: cfg_ack falls, the request level
 6.2 Minimum length and first access
 -----------------------------------
 
-Each reset must be held low for at least 320 ns, four cfg_clk periods or 24
-core_clk periods, with both clocks running. That length covers the following.
+Each reset must be held low for at least four cfg_clk periods and 24 core_clk
+periods (320 ns at the rated clocks), with both clocks running. That length
+covers the following.
 
 * A core reset that starts just after the core side raised its acknowledge
   must not let the core side repeat the access while the cfg side captures the
@@ -253,8 +268,10 @@ core_clk periods, with both clocks running. That length covers the following.
   the core side leaves reset.
 * A cfg reset drops the request level at once. The core side sees the fall
   after two core_clk cycles and lowers its acknowledge, which has left the
-  synchronizers within four cfg_clk periods, so the cfg side restarts with a
-  true idle acknowledge.
+  synchronizers within four cfg_clk periods. The cfg side's acknowledge
+  synchronizer resets to 1, and after the reset it shows the acknowledge low
+  at the second edge, so the port starts its first transfer without further
+  wait.
 * The reset synchronizers need two edges of their clock to release.
 
 No port accepts a transfer while the logic behind it is in reset: llr_ready
@@ -262,10 +279,10 @@ and dec_valid are low while core_clk logic is in reset, and cfg_ack is low
 while the cfg side is in reset. During a core reset cfg_ack can rise only to
 complete an access that the core side made before the reset, and only within
 240 ns of the reset's start; no access is made while the core side is in
-reset. The first access after a reset ends is served
-normally: a beat offered in the first cycle after llr_ready rises is taken, and
-a register request raised in the first cfg_clk cycle after cfg_rst_n's
-synchronizer releases is performed.
+reset. The first access after a reset ends is served normally: a beat offered
+in the first cycle after llr_ready rises is taken, and a register request
+raised in the first cfg_clk cycle after cfg_rst_n's synchronizer releases is
+performed, with cfg_ack one edge later than in other transfers (section 4.1).
 
 7 Test ports
 ============

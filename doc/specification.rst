@@ -77,10 +77,13 @@ r = floor((phi(Q) + j) / 8) mod 16. The permutations summed in one block have
 different theta, so no layer touches a word twice. A degree-3 layer has three
 such edge slots and a degree-6 layer six, 480 per iteration.
 
-The layer order and the edge order within each layer are chosen by the
-schedule generator (model/schedule.py), which writes the table of the RTL
-(rtl/schedule_rom.sv). Checks are numbered in this order: layer position times
-16 plus lane.
+Layers run by row block, then by quarter, both ascending, and by j
+descending within a quarter. Within a layer, the edge whose word was last
+touched longest ago, counting layers back cyclically over the iteration, comes
+first, and ties keep the order of the terms in the table of section 2.1. The
+schedule generator (model/schedule.py) applies these rules and writes the
+table of the RTL (rtl/schedule_rom.sv). Checks are numbered in this order:
+layer position times 16 plus lane.
 
 3 Fixed-point arithmetic
 ========================
@@ -278,7 +281,7 @@ A 20-iteration frame in a back-to-back stream takes the posterior load (410
 channel-buffer reads at five LLRs a cycle and 32 zero words for column 4), the
 20 iterations, a CRC check of 64 posterior words and the unload (64 word reads
 and 33 output beats). A frame whose last iteration is not proven adds a
-syndrome pass of 480 cycles. The frame interval must stay within 12,000
+syndrome pass of 488 cycles. The frame interval must stay within 12,000
 cycles. Input for the next frame fills the other channel buffer meanwhile.
 
 7 Frame sequence and acceptance
@@ -315,8 +318,9 @@ per failing frame.
 * Before the first restore, the root's 1,024 decisions are written to words
   410 to 441 of the frame's channel buffer.
 * Candidates come from the first 16 unsatisfied checks of the parent: every
-  variable that joins two or more of them, in order of first appearance, sorted
-  by ascending posterior magnitude with ties kept in that order. At most eight
+  variable that joins two or more of them, in order of first appearance, the
+  checks taken in check-number order and each check's edges in table order,
+  sorted by ascending posterior magnitude with ties kept in that order. At most eight
   are kept, each with its hard decision.
 * A hypothesis restores its parent's restore point: the channel buffer for
   depth 1 (column 4 as zero), snap0 for depth 2 and snap1 for depth 3. Its
@@ -334,8 +338,8 @@ per failing frame.
   failed.
 
 While the search runs, the input stream is held off once the other channel
-buffer is full. Section 15 gives the cycle counts of one hypothesis and of an
-exhausted search.
+buffer is full. Section 15 gives the cycle counts of one hypothesis and of the
+longest exhausted search.
 
 9 Clocks, resets and modes
 ==========================
@@ -356,10 +360,16 @@ clock_gate wrapper, with scan_en on the test enable, on the check lanes and on
 the frame-side units that idle for whole phases of a frame.
 
 The register port crosses between the clocks by a four-phase request and
-acknowledge. Only the request, acknowledge and synchronizer levels are reset.
-The held address and write data on the cfg side and the read data on the core
-side have no reset and load only when a transfer starts or when the access is
-made. The interface specification gives the resets' effects and minimum
+acknowledge. Only the request, acknowledge and synchronizer levels and the
+flops that form their load enables are reset. The held address and write data
+on the cfg side and the read data on the core side have no reset and load only
+when a transfer starts or when the access is made. Each load enable is an AND
+of flops that the same reset clears to the disabled state, so it cannot turn
+on while that reset asserts, whatever the skew of the reset tree. On the core
+side these are the request synchronizer and access_ready, which holds
+~acknowledge. On the cfg side they are the pin request, port_idle, which holds
+~request & ~cfg_ack, and the inverted output of the acknowledge synchronizer,
+which resets to 1. The interface specification gives the resets' effects and minimum
 lengths.
 
 The layer revision bits of the REVISION register come from eight conb_1 tie
@@ -613,9 +623,20 @@ Decoding run of N iterations     517 N + 14    layer engine unit bench
 Output with CRC check            147 cycles    frame engine unit bench
 Candidate selection, 16 checks   509 cycles    frame engine unit bench
 Frame interval, 20 iterations    10,924 cycles bench run workload
-Exhausted search, 16 hypotheses  51,220 cycles frame engine unit bench
+One hypothesis                   3,502 to      sum of the figures above
+                                 4,631 cycles
+Exhausted search, 16 hypotheses  at most       sum of the figures above
+                                 73,892 cycles
 Synthesis, LANES = 16            31,909 cells  flow synthesis, macros included
 ================================ ============= ==================================
+
+A hypothesis takes a restore (415 cycles from the channel buffer at depth 1,
+517 from a snapshot deeper), a five-iteration run of 2,599 cycles and a
+syndrome pass of 488. A kept hypothesis at depth 1 or 2 adds its save and its
+candidate selection, 1,027 cycles. The longest exhausted search has two kept
+hypotheses at depth 1 and fourteen at depth 2, and takes 73,892 cycles from
+the first restore to the end of the sixteenth hypothesis. The root's candidate
+selection, the save of its decisions and the unload come on top.
 
 The frame interval leaves 1,076 cycles of margin against 12,000. A failing
 frame whose last iteration is not proven adds one syndrome pass of 488 cycles,

@@ -1,11 +1,11 @@
 diff --git a/tb/addax_ldpc_tb.sv b/tb/addax_ldpc_tb.sv
-index bc607bf..726c906 100644
+index 6683d1c..6a4e4b8 100644
 --- a/tb/addax_ldpc_tb.sv
 +++ b/tb/addax_ldpc_tb.sv
 @@ -36,7 +36,7 @@ module addax_ldpc_tb;
  
    localparam logic [31:0] ID_VALUE              = 32'h4C445043;
-   localparam logic [7:0]  BASE_REVISION         = 8'h01;
+   localparam logic [7:0]  BASE_REVISION         = 8'h02;
 -  localparam logic [7:0]  LAYER_REVISION        = 8'h00;
 +  localparam logic [7:0]  LAYER_REVISION        = 8'h01;
    localparam logic [31:0] REVISION_VALUE        = {16'd0, BASE_REVISION, LAYER_REVISION};
@@ -55,7 +55,7 @@ index bc607bf..726c906 100644
    endtask
  
 diff --git a/tb/unit/ports/tb_register_port.sv b/tb/unit/ports/tb_register_port.sv
-index 8d246c1..728c7a7 100644
+index ecdf3d8..3a7e71f 100644
 --- a/tb/unit/ports/tb_register_port.sv
 +++ b/tb/unit/ports/tb_register_port.sv
 @@ -132,6 +132,8 @@ module tb_register_port;
@@ -71,8 +71,8 @@ index 8d246c1..728c7a7 100644
      case (addr)
        6'h02: return {29'd0, input_held, state_search, state_busy};
        6'h09: return {22'd0, iteration_cycles};
--      6'h0B: return 32'h0000_0100;
-+      6'h0B: return 32'h0000_0101;
+-      6'h0B: return 32'h0000_0200;
++      6'h0B: return 32'h0000_0201;
        default: return (addr <= 6'h0A) ? ref_regs[addr[3:0]] : 32'd0;
      endcase
    endfunction

@@ -12,7 +12,7 @@ index d23e719..948c55d 100644
      .ctrl_early_stop     (ctrl_early_stop),
      .ctrl_search_enable  (ctrl_search_enable)
 diff --git a/rtl/register_bank.sv b/rtl/register_bank.sv
-index 247230d..760325e 100644
+index 224aeae..f05a6cb 100644
 --- a/rtl/register_bank.sv
 +++ b/rtl/register_bank.sv
 @@ -18,6 +18,8 @@ module register_bank (
@@ -27,13 +27,13 @@ index 247230d..760325e 100644
 @@ -41,7 +43,7 @@ module register_bank (
    localparam logic [5:0]  ADDR_REVISION         = 6'h0B;
    localparam logic [31:0] ID_VALUE              = 32'h4C445043;
-   localparam logic [7:0]  BASE_REVISION         = 8'h01;
+   localparam logic [7:0]  BASE_REVISION         = 8'h02;
 -  localparam logic [7:0]  LAYER_REVISION        = 8'h00;
 +  localparam logic [7:0]  LAYER_REVISION        = 8'h01;
  
    // --------------------------------------------------------------------------
    // Request
-@@ -163,6 +165,20 @@ module register_bank (
+@@ -169,6 +171,20 @@ module register_bank (
      end
    end
  
@@ -54,7 +54,7 @@ index 247230d..760325e 100644
    // --------------------------------------------------------------------------
    // Layer revision
    // --------------------------------------------------------------------------
-@@ -195,7 +211,7 @@ module register_bank (
+@@ -201,7 +217,7 @@ module register_bank (
      case (held_addr)
        ADDR_ID:               read_value = ID_VALUE;
        ADDR_CONTROL:          read_value = {22'd0, ctrl_search_enable, ctrl_early_stop, 2'd0, ctrl_max_iterations};

@@ -13,6 +13,13 @@ ff).
 
 ## Status
 
+The head differs from release 1.3 in the register port: every load enable of
+a flop without reset that the other clock captures is formed from flops that
+the same reset clears, so a reset cannot load read_data or the held request
+while it asserts (design review P1, runs/rtl02), and the base revision is
+0x02. Its layout run from a clean checkout has not ended yet. The figures
+below are those of release 1.3.
+
 Release 1.3 is **signed off**: a clean checkout with an empty build folder
 ran the flow and `make signoff` (runs/signoff26), which ended in SIGNOFF
 PASS in both modes at every corner, with every project check passing,
@@ -222,10 +229,11 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the model's self-checks, the sign-off tool's function checks
-(`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through global
-placement with the floorplan check, and the early sign-off on the placed
-database.
+It runs the model's self-checks, the register port unit bench with one seed
+(tb/unit/ports/run_port_units.sh, reset order cases included), the sign-off
+tool's function checks (`lock`, `design`, `bench`, `coverage`, `mutants`),
+the flow through global placement with the floorplan check, and the early
+sign-off on the placed database.
 
 The flow targets follow the stages, each of which saves its database under
 build/flow and reruns only when the content of its inputs changes:
