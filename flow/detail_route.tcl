@@ -9,6 +9,7 @@ set reports [file join $::env(FLOW_BUILD) reports]
 file mkdir $reports
 source flow/clock_nets.tcl
 source flow/trunk_wires.tcl
+source flow/tie_keep_out.tcl
 set block [ord::get_db_block]
 
 # The clock layers reach the detailed router through the global routes, and
@@ -82,7 +83,9 @@ set failed [catch {
     set diodes [diode_count $block]
     set trunk_cells [trunk_cell_states $block]
     set untouched [free_dont_touch_nets $block]
+    place_tie_keep_out $block route_keep_out_tie_
     repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+    remove_tie_keep_out $block route_keep_out_tie_
     restore_dont_touch_nets $untouched
     restore_trunk_cells $block $trunk_cells
     set added [expr {[diode_count $block] - $diodes}]

@@ -271,14 +271,14 @@ route: $(FLOW_BUILD)/6_7_filled.odb
 
 $(flow_keys)/6_1_global.key: $(FLOW_BUILD)/5_2_trunks.odb $(flow_trunk_digest) $(flow_trunk_loads) $(flow_trunk_checks) \
   flow/global_route.tcl flow/clock_nets.tcl \
-  flow/trunk_wires.tcl $(flow_timing_inputs) FORCE
-	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_%)
+  flow/trunk_wires.tcl flow/tie_keep_out.tcl $(flow_timing_inputs) FORCE
+	$(call flow_key,ROUTE_% GRT_% REPAIR_% CTS_HOLD_% DPL_% FILL_CELLS KIT_TIE_CELL)
 $(FLOW_BUILD)/6_1_global.odb: $(flow_keys)/6_1_global.key
 	$(call flow_step,$(OPENROAD) flow/global_route.tcl,$(FLOW_BUILD)/5_2_trunks.odb)
 
 $(flow_keys)/6_2_routed.key: $(FLOW_BUILD)/6_1_global.odb $(flow_trunk_digest) flow/detail_route.tcl flow/clock_nets.tcl \
-  flow/trunk_wires.tcl FORCE
-	$(call flow_key,ROUTE_%)
+  flow/trunk_wires.tcl flow/tie_keep_out.tcl FORCE
+	$(call flow_key,ROUTE_% FILL_CELLS KIT_TIE_CELL)
 $(FLOW_BUILD)/6_2_routed.odb: $(flow_keys)/6_2_routed.key
 	$(call flow_step,$(OPENROAD) flow/detail_route.tcl,$(FLOW_BUILD)/6_1_global.odb)
 
@@ -334,8 +334,8 @@ $(FLOW_BUILD)/$(2)_paths.odb: $(flow_keys)/$(2)_paths.key
 	  $(call flow_path_reports,$(1)),$(FLOW_BUILD)/$(1).odb)
 
 $(flow_keys)/$(2)_eco.key: $(FLOW_BUILD)/$(2)_paths.odb $(flow_trunk_digest) flow/eco.tcl flow/eco_round.sh \
-  flow/clock_nets.tcl flow/trunk_wires.tcl FORCE
-	$$(call flow_key,ECO_% ROUTE_% GRT_% DPL_%)
+  flow/clock_nets.tcl flow/trunk_wires.tcl flow/tie_keep_out.tcl FORCE
+	$$(call flow_key,ECO_% ROUTE_% GRT_% DPL_% FILL_CELLS KIT_TIE_CELL)
 $(FLOW_BUILD)/$(2)_eco.odb: $(flow_keys)/$(2)_eco.key
 	$$(call flow_step,bash flow/eco_round.sh,$(FLOW_BUILD)/$(2)_paths.odb)
 endef

@@ -9,6 +9,7 @@ source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 source flow/clock_nets.tcl
 source flow/trunk_wires.tcl
+source flow/tie_keep_out.tcl
 
 set block [ord::get_db_block]
 set reports [file join $::env(FLOW_BUILD) reports]
@@ -99,7 +100,9 @@ report_tns
 # the nets into the macros are repaired as well
 set trunk_cells [trunk_cell_states $block]
 set untouched [free_dont_touch_nets $block]
+place_tie_keep_out $block route_keep_out_tie_
 repair_antennas $::env(ROUTE_DIODE) -iterations 5 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+remove_tie_keep_out $block route_keep_out_tie_
 restore_dont_touch_nets $untouched
 restore_trunk_cells $block $trunk_cells
 
