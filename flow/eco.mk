@@ -25,10 +25,12 @@ eco_release_views  := $(addprefix $(CURDIR)/,$(flow_sram_lefs) $(flow_sram_slow)
 # Passes of the stage, each from the release DEF: the first routes the
 # change, and each later one also routes the untouched nets that the router
 # marked or stopped on, or connects spare diodes to nets over the antenna
-# rule. A spare diode must stand within the reach (um) of the gate.
+# rule. A spare diode must stand within the reach (um) of the gate. The
+# groups lie about 200 um apart, so the reach is the 150 um within which
+# every register has a group.
 ECO_METAL_PASSES       := 4
 ECO_METAL_SPARE_DIODES := spare_*_diode_*
-ECO_METAL_DIODE_REACH  := 60
+ECO_METAL_DIODE_REACH  := 150
 
 # A file of untouched nets to route again from the first pass, such as
 # those that an earlier run of the stage listed
