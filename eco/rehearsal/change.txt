@@ -68,31 +68,26 @@ connect    spare_x13_y01_buf4    X        eco_stalled
 # ----------------------------------------------------------------------------
 # STATE[3] in the read path, in the group beside read_data[3]
 # ----------------------------------------------------------------------------
-# _08828_ is ~read (no request seen, no access ready, or a write) and
-# _09108_ is held_addr == 0x02. In a read of STATE the old D of
-# read_data[3] is 0, so the mux
-#   D = (read & state) ? stalled : old D
-# gives exactly old D | (read & state & stalled).
-create_net eco_state_n
+# The D of read_data[3] is ~((read_n | value_n) & ~(q & read_n)), where
+# _09102_ is value_n, the inverted read value of bit 3, and _09108_ is
+# held_addr == 0x02. value_n is replaced by ~(value | (state & stalled)),
+# which reads stalled in a read of STATE (whose bit 3 was 0) and leaves
+# every other read and the hold of q as they were. The D net itself is not
+# tapped: with its o21ai_0 driver on the 103 um to the group it reached
+# 1.248 ns at ss (runs/eco03).
+create_net eco_value_3
 disconnect spare_x13_y00_inv_0   A
-connect    spare_x13_y00_inv_0   A        _09108_
-connect    spare_x13_y00_inv_0   Y        eco_state_n
+connect    spare_x13_y00_inv_0   A        _09102_
+connect    spare_x13_y00_inv_0   Y        eco_value_3
 
-create_net eco_read_state
-disconnect spare_x13_y00_nor2_0  A
-connect    spare_x13_y00_nor2_0  A        _08828_
-disconnect spare_x13_y00_nor2_0  B
-connect    spare_x13_y00_nor2_0  B        eco_state_n
-connect    spare_x13_y00_nor2_0  Y        eco_read_state
+create_net eco_value_3_n
+disconnect spare_x13_y00_a21oi   A1
+connect    spare_x13_y00_a21oi   A1       _09108_
+disconnect spare_x13_y00_a21oi   A2
+connect    spare_x13_y00_a21oi   A2       eco_stalled
+disconnect spare_x13_y00_a21oi   B1
+connect    spare_x13_y00_a21oi   B1       eco_value_3
+connect    spare_x13_y00_a21oi   Y        eco_value_3_n
 
-create_net eco_read_data_3
-disconnect spare_x13_y00_mux2    S
-connect    spare_x13_y00_mux2    S        eco_read_state
-disconnect spare_x13_y00_mux2    A0
-connect    spare_x13_y00_mux2    A0       @u_register_bank.read_data[3]$_SDFFCE_PN0P_/D
-disconnect spare_x13_y00_mux2    A1
-connect    spare_x13_y00_mux2    A1       eco_stalled
-connect    spare_x13_y00_mux2    X        eco_read_data_3
-
-disconnect u_register_bank.read_data[3]$_SDFFCE_PN0P_  D
-connect    u_register_bank.read_data[3]$_SDFFCE_PN0P_  D  eco_read_data_3
+disconnect _29309_               A2
+connect    _29309_               A2       eco_value_3_n
