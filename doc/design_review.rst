@@ -655,5 +655,7 @@ M5  66 groups of 16 cells, 1,056 cells and 8,695 um2, every register within
 P1  the reset order cases pass, and fail on the RTL of release 1.3 (four
     reads returned 0, two held requests loaded in a cfg reset); the exact
     cfg_ack edge check fails on an acknowledge synchronizer that resets to
-    0 (runs/rtl02)
+    0 (runs/rtl02); the layout of runs/signoff28 passes crossings,
+    equivalence and the gate-level bench with the change, but is not
+    signed off (one clock pin over 0.40 ns)
 === =======================================================================

@@ -87,3 +87,4 @@ signoff26,make signoff from a clean checkout of e78db8b at eight threads; clone 
 eco02,make eco-signoff of eco/rehearsal on the runs/signoff26 layout within its make signoff (9 spare cells; 22 nets routed; 0 untouched nets routed again; ECO METAL PASS; 1080 dont_touch marks set again; SIGNOFF PASS 30 passed with frozen and equiv),0.109,0.000,0.027,0,0,487086
 release04,signoff run signoff/addax_ldpc.toml --release -j 10 at d74e73e on the runs/signoff26 build (make rebuilt no stage; SIGNOFF PASS 31 passed; record 17 of 17 and rebuilt 3 of 3),0.109,0.000,0.027,0,0,487086
 signoff27,make signoff from a clean checkout of cb00f14 at eight threads (register port change; base revision 0x02): stopped in ECO round 1 on DPL-0033 (a diode of the detailed-routing antenna passes against the tie cell snap1.u_macro_65); extracted timing of the routed database (setup at ss; hold worst at ff),0.120,0.000,0.022,0,,
+signoff28,make signoff from a clean checkout of 90bfabd at eight threads; clone moved to 6488605 (records and the rehearsal change file) before the sign-off and to 814dee1 (ECO stage diode reach) before the rehearsal (SIGNOFF PASS 30 passed; every own check passes but clock_transition: 0.505 ns on snap1 clk1 with 121 antenna diodes; not signed off),0.175,0.000,0.023,0,0,495127

@@ -1,19 +1,19 @@
 name,figure,value
 addax_ldpc,bench_frame_cycles,10924
 addax_ldpc,bench_iteration_cycles,517
-addax_ldpc,cell_area_um2,487086
+addax_ldpc,cell_area_um2,495127
 addax_ldpc,core_area_um2,6.20704e+06
 addax_ldpc,die_area_um2,6.40418e+06
-addax_ldpc,excepted_endpoints,3600
+addax_ldpc,excepted_endpoints,3618
 addax_ldpc,exceptions,16
-addax_ldpc,hold_slack_ns,0.026616
+addax_ldpc,hold_slack_ns,0.02334
 addax_ldpc,max_delays_ns,13.333
 addax_ldpc,period_ns,13.333
-addax_ldpc,power_mw,134.784
-addax_ldpc,setup_slack_ns,0.108548
-addax_ldpc,synth_cells,31382
-addax_ldpc,timed_endpoints,31877
-addax_ldpc,wire_length_um,2.81801e+06
+addax_ldpc,power_mw,135.7
+addax_ldpc,setup_slack_ns,0.174825
+addax_ldpc,synth_cells,31724
+addax_ldpc,timed_endpoints,31904
+addax_ldpc,wire_length_um,2.84795e+06
 eco_rehearsal,bench_frame_cycles,10924
 eco_rehearsal,bench_iteration_cycles,517
 eco_rehearsal,cell_area_um2,487086

@@ -310,15 +310,20 @@ def scan_loads(net, depth=0):
 
 
 def first_stage(flop):
-    """A flop whose output feeds exactly one other flop's D pin: a
-    synchronizer's first stage or the like."""
+    """A flop whose output feeds exactly one other flop's D pin, on the same
+    clock: a synchronizer's first stage or the like."""
     net = output_net(flop)
     if net is None or net.getBTerms():
         return None
     data = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() != "SCD"]
-    if len(data) == 1 and data[0].getMTerm().getName() == "D":
-        return data[0].getInst()
-    return None
+    if len(data) != 1 or data[0].getMTerm().getName() != "D":
+        return None
+    # A register whose only load is the other clock's synchronizer is a
+    # crossing's source, not a first stage
+    follower = data[0].getInst()
+    if clock_port(follower.findITerm("CLK").getNet()) != clock_port(flop.findITerm("CLK").getNet()):
+        return None
+    return follower
 
 
 def check_scan(block, settings, checks):
