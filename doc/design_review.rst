@@ -648,8 +648,9 @@ M2  passes: the eight revision cells keep their names to the final layout,
     rehearsal moves bit 0 to HI (runs/eco02)
 M3  passes: the rehearsal changes only D, RESET_B and Q nets of its spare
     flop, and the frozen clock_tree item passes (runs/eco01, runs/eco02)
-M4  built; in runs/eco01 and runs/eco02 no marker or DRT-1231 named an
-    untouched net, so the path that routes one again did not run
+M4  passes on markers: in runs/eco03 the shorts beside revision bit 0
+    named layer_revision[1] and [3], which the stage routed again and
+    listed; DRT-1231 has named no net in any run
 M5  66 groups of 16 cells, 1,056 cells and 8,695 um2, every register within
     143.2 um of a group (runs/signoff26)
 P1  the reset order cases pass, and fail on the RTL of release 1.3 (four

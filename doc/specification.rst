@@ -719,7 +719,8 @@ flow/eco_metal.tcl) applies the change in passes, each from the release
 DEF. It adds, removes, moves and resizes no instance, holds every
 untouched net and every clock trunk, routes only the touched nets, and
 answers an antenna violation by a jumper or by the nearest free spare
-diode. An untouched signal net that the router marks or names in DRT-1231
+diode within 150 um of the gate, the distance within which every register
+has a group. An untouched signal net that the router marks or names in DRT-1231
 is routed again in the next pass and listed in the report; a trunk never
 is. The stage compares the result with the release DEF and fails on any
 difference outside the routed nets. The change is then extracted, timed

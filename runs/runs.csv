@@ -88,3 +88,4 @@ eco02,make eco-signoff of eco/rehearsal on the runs/signoff26 layout within its 
 release04,signoff run signoff/addax_ldpc.toml --release -j 10 at d74e73e on the runs/signoff26 build (make rebuilt no stage; SIGNOFF PASS 31 passed; record 17 of 17 and rebuilt 3 of 3),0.109,0.000,0.027,0,0,487086
 signoff27,make signoff from a clean checkout of cb00f14 at eight threads (register port change; base revision 0x02): stopped in ECO round 1 on DPL-0033 (a diode of the detailed-routing antenna passes against the tie cell snap1.u_macro_65); extracted timing of the routed database (setup at ss; hold worst at ff),0.120,0.000,0.022,0,,
 signoff28,make signoff from a clean checkout of 90bfabd at eight threads; clone moved to 6488605 (records and the rehearsal change file) before the sign-off and to 814dee1 (ECO stage diode reach) before the rehearsal (SIGNOFF PASS 30 passed; every own check passes but clock_transition: 0.505 ns on snap1 clk1 with 121 antenna diodes; not signed off),0.175,0.000,0.023,0,0,495127
+eco03,make eco-signoff of eco/rehearsal on the runs/signoff28 layout (change file for the new netlist; at 6488605 eco_metal stopped on an antenna with no spare diode within 60 um; at 814dee1 the sign-off failed electrical with 1.248 ns on an o21ai_0 net; at f2e748d 11 spare cells; 24 nets; 1 untouched net routed again; 1 spare diode; ECO METAL PASS; SIGNOFF PASS 30 passed with frozen and equiv; clock_transition fails on the base pin),0.174,0.000,0.023,0,0,495127

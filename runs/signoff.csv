@@ -16,16 +16,16 @@ addax_ldpc,timed_endpoints,31904
 addax_ldpc,wire_length_um,2.84795e+06
 eco_rehearsal,bench_frame_cycles,10924
 eco_rehearsal,bench_iteration_cycles,517
-eco_rehearsal,cell_area_um2,487086
+eco_rehearsal,cell_area_um2,495127
 eco_rehearsal,core_area_um2,6.20704e+06
 eco_rehearsal,die_area_um2,6.40418e+06
-eco_rehearsal,excepted_endpoints,3602
+eco_rehearsal,excepted_endpoints,3620
 eco_rehearsal,exceptions,16
-eco_rehearsal,hold_slack_ns,0.026616
+eco_rehearsal,hold_slack_ns,0.02334
 eco_rehearsal,max_delays_ns,13.333
 eco_rehearsal,period_ns,13.333
-eco_rehearsal,power_mw,134.786
-eco_rehearsal,setup_slack_ns,0.108727
-eco_rehearsal,synth_cells,31331
-eco_rehearsal,timed_endpoints,31881
-eco_rehearsal,wire_length_um,2.81973e+06
+eco_rehearsal,power_mw,135.7
+eco_rehearsal,setup_slack_ns,0.174131
+eco_rehearsal,synth_cells,31732
+eco_rehearsal,timed_endpoints,31908
+eco_rehearsal,wire_length_um,2.84984e+06

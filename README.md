@@ -9,88 +9,100 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block with spare groups, signal wires on met1 to met4 (runs/signoff26 layout, release 1.3)](runs/figures/final_routed.png)
+![Routed block with spare groups, signal wires on met1 to met4 (runs/signoff28 layout)](runs/figures/final_routed.png)
 
 ## Status
 
-The head differs from release 1.3 in the register port: every load enable of
-a flop without reset that the other clock captures is formed from flops that
-the same reset clears, so a reset cannot load read_data or the held request
-while it asserts (design review P1, runs/rtl02), and the base revision is
-0x02. Its layout run from a clean checkout has not ended yet. The figures
-below are those of release 1.3.
+The head is **not signed off**. Its RTL mends a fault of the register port
+(design review P1): a core reset could load read_data from counters being
+cleared while the cfg side completed a read, and a cfg reset could load the
+held request. Every load enable of a flop without reset that the other
+clock captures is now formed from flops that the same reset clears, the
+register port unit bench has reset order cases that fail on the old RTL
+(runs/rtl02), and the base revision is 0x02. A clean checkout of the head's
+flow (runs/signoff28) ended in SIGNOFF PASS with 30 checks passed, and
+every project check passes but scripts/clock_transition.py: clk1 of snap1,
+an unused port's clock pin, sees 0.505 ns at ss against 0.40 ns, on a net
+that the antenna repairs gave 121 diodes. That row stands in
+signoff/pending. No release has been made from the head.
 
-Release 1.3 is **signed off**: a clean checkout with an empty build folder
-ran the flow and `make signoff` (runs/signoff26), which ended in SIGNOFF
-PASS in both modes at every corner, with every project check passing,
-the rehearsal ECO's own configuration passing, and signoff/pending empty.
-Release 1.3 adds to release 1.2 a read-only REVISION register whose eight
-layer-revision bits come from tie cells of their own, 66 spare groups for
-metal-only changes, and a scripted metal-only ECO stage with its own
-sign-off configuration. Release 1.3 is commit d74e73e (runs/release04),
-described under Releases; this README's figures come from runs/signoff26
-and runs/release04.
+Release 1.3, commit d74e73e (runs/signoff26, runs/release04), is the last
+signed-off release. It has the register port fault of P1. It adds to
+release 1.2 a read-only REVISION register whose eight layer-revision bits
+come from tie cells of their own, 66 spare groups for metal-only changes,
+and a scripted metal-only ECO stage with its own sign-off configuration.
 
-The table gives the targets against runs/signoff26 (release 1.3; its
+The table gives the targets against runs/signoff28 (the head's layout; the
 figures come from the sign-off and the project's checks of that run,
-commit 29a2406 on the layout that e78db8b builds) and runs/signoff22
-(release 1.2, commit 4b1d28e). Closed: every target with a limit. Open:
-the plan figures for insertion delay and skew (Known misses).
+commit 6488605 on the layout that 90bfabd builds, and the rehearsal row
+from runs/eco03 at f2e748d on the same layout) and runs/signoff26
+(release 1.3). Closed on runs/signoff28: every target with a limit except
+the clock-net transition. Open: that transition, and the plan figures for
+insertion delay and skew (Known misses).
 
-| Target | Limit | runs/signoff26 (release 1.3) | runs/signoff22 (release 1.2) |
+| Target | Limit | runs/signoff28 (head, not signed off) | runs/signoff26 (release 1.3) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | **SIGNOFF PASS** (30 passed) |
-| Rehearsal ECO sign-off (signoff/eco_rehearsal.toml, not released) | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco02) | none |
+| Rehearsal ECO sign-off (signoff/eco_rehearsal.toml, not released) | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco03); its clock_transition check fails on the base's pin | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco02) |
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
 | Line and branch coverage | 90% each | 99.6% / 99.3% | 99.6% / 99.3% |
 | Mutants, all modules / control | 85% / 70% | 90% / 85% | 90% / 85% |
 | Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
 | Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.109 ns | +0.406 ns |
-| Hold at ss / tt / ff | 0 ns | +0.255 / +0.092 / +0.027 ns | +0.110 / +0.057 / +0.012 ns |
-| Port skew (with macros) | 0.5 ns | 0.198 ns | 0.195 ns |
-| Clock-pin transition at tt | 150 ps | 127.4 ps | 147.8 ps |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.175 ns | +0.109 ns |
+| Hold at ss / tt / ff | 0 ns | +0.291 / +0.091 / +0.023 ns | +0.255 / +0.092 / +0.027 ns |
+| Port skew (with macros) | 0.5 ns | 0.231 ns | 0.198 ns |
+| Clock-pin transition at tt | 150 ps | 128.4 ps | 127.4 ps |
 | Max transition, data nets | 0.75 ns | pass at every corner | pass at every corner |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | pass (worst 0.364 ns) | pass (worst 0.385 ns) |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **fail**: 1 of 9,158 pins, 0.505 ns on snap1 clk1 (unused port) | pass (worst 0.364 ns) |
 | Capacitance | Liberty | pass at every corner | pass at every corner |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
-| Power on the bench workload | | 134.8 mW | 134.2 mW |
-| Starting utilization | 45% | 44.66% | 44.69% |
-| Placed utilization, spares included | | 48.62% | 48.53% |
+| Power on the bench workload | | 135.7 mW | 134.8 mW |
+| Starting utilization | 45% | 44.70% | 44.66% |
+| Placed utilization, spares included | | 48.75% | 48.62% |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
-| Cell area | | 487,086 um2 | 481,430 um2 |
-| Spare groups (scripts/spare_report.py) | every register within 150 um | 66 groups, 1,056 cells, 8,695 um2; 143.2 um worst | none |
+| Cell area | | 495,127 um2 | 487,086 um2 |
+| Spare groups (scripts/spare_report.py) | every register within 150 um | 69 groups, 1,104 cells, 9,098 um2; 143.3 um worst | 66 groups, 1,056 cells, 8,695 um2; 143.2 um worst |
 | Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | pass (0 pieces) | pass (0 pieces) |
-| core_clk insertion delay at ss (plan) | about 3 ns | 3.666 to 4.139 ns, mean 3.943 ns | 3.473 to 4.163 ns, mean 3.970 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.325 ns worst | 0.624 ns worst |
+| core_clk insertion delay at ss (plan) | about 3 ns | 3.693 to 4.385 ns, mean 4.055 ns | 3.666 to 4.139 ns, mean 3.943 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.507 ns worst | 0.325 ns worst |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.644 ns; 6.85 ns against 23.2 ns) | pass (0.637 ns; 7.25 ns against 23.1 ns) |
-| Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (704 arcs, worst 4.7 ps) | pass (704 arcs, worst 4.6 ps) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.610 ns; 6.17 ns against 23.0 ns) | pass (0.644 ns; 6.85 ns against 23.2 ns) |
+| Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (704 arcs, worst 4.8 ps) | pass (704 arcs, worst 4.7 ps) |
 
 Coverage and mutant percentages are the sign-off report's figures.
-runs/excerpts/signoff26.txt holds the verdict lines and the project
-checks' summaries of runs/signoff26, runs/excerpts/signoff22.txt and
-runs/excerpts/release03.txt those of release 1.2. The handoff/ views are
-those of runs/signoff26.
+runs/excerpts/signoff28.txt holds the verdict lines and the project
+checks' summaries of runs/signoff28, runs/excerpts/signoff26.txt and
+runs/excerpts/release04.txt those of release 1.3. The handoff/ views are
+those of runs/signoff28; those of release 1.3 are at commit d74e73e.
 
 ## Metal-only ECO rehearsal
 
-![Spare groups (green) and the row of revision cells (yellow) on the placed block of runs/signoff26](runs/figures/spare_groups.png)
+![Spare groups (green) and the row of revision cells (yellow) on the placed block of runs/signoff28](runs/figures/spare_groups.png)
 
-The metal-only ECO stage was rehearsed on the layout of runs/signoff26
-with the change in eco/rehearsal, which is **not released**: layer revision
-0x00 to 0x01, and a new STATE bit 3 that reads 1 while the output port
-holds a beat that is not taken. The change uses 9 spare cells in four
-groups and the HI pin of one revision cell, routes 22 nets (1,718 um of
-wire added) and no untouched one, and adds, removes or moves no instance.
-Its own configuration, signoff/eco_rehearsal.toml, ended in SIGNOFF PASS
-with 30 checks passed, among them equivalence against the patched RTL's
-synthesis, the patched bench at gate level and its frozen table (base
-layers, pins, outline and clock tree of the release layout); setup and
-hold moved by under 1 ps (runs/eco02). runs/eco01 is the same change on
-the earlier layout of runs/signoff23.
+The metal-only ECO stage is rehearsed on every layout with the change in
+eco/rehearsal, which is **not released**: layer revision 0x00 to 0x01, and
+a new STATE bit 3 that reads 1 while the output port holds a beat that is
+not taken. Its change file names the cells and nets of the head's netlist.
+On the layout of runs/signoff28 the change uses 11 spare cells in five
+groups and the HI pin of one revision cell, routes 24 nets and one
+untouched net again (layer_revision[3], after router markers beside
+revision bit 0), answers an antenna with a spare diode, and adds, removes
+or moves no instance. Its own configuration, signoff/eco_rehearsal.toml,
+ended in SIGNOFF PASS with 30 checks passed, among them equivalence
+against the patched RTL's synthesis, the patched bench at gate level and
+its frozen table (base layers, pins, outline and clock tree of the
+layout); setup moved by under 1 ps. Of the project checks on the result,
+clock_routing and scan_shift pass and clock_transition fails on the base
+layout's own pin (runs/eco03).
+
+On the layout of release 1.3 (runs/signoff26) the change, with the change
+file of commit d74e73e, used 9 spare cells in four groups, routed 22 nets
+and no untouched one, and its configuration ended in SIGNOFF PASS with 30
+checks passed, frozen and equivalence included (runs/eco02). runs/eco01 is
+the same change on the earlier layout of runs/signoff23.
 
 ## Releases
 
@@ -102,6 +114,10 @@ Every release is named by its commit. The repository carries no tags.
 | 1.1 | e92c403 | runs/signoff14 | runs/release02 | SIGNOFF PASS; clock routing and clock transition scripts fail; not signed off |
 | 1.2 | ee7a932 | runs/signoff22 | runs/release03 | SIGNOFF PASS; every own check passes; signed off |
 | 1.3 | d74e73e | runs/signoff26 | runs/release04 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
+
+The head, which mends the register port fault of release 1.3 (design
+review P1), has no release, since its layout run (runs/signoff28) misses
+the clock-net transition on one pin.
 
 Release 1.3 is commit d74e73e (runs/release04). A fresh clone of commit
 e78db8b with an empty build folder ran the flow to the hand-off views,
@@ -163,36 +179,65 @@ frame and iteration intervals stayed at 10,924 and 517 cycles, coverage at
 99.6% and 99.3% and the mutant draw at 90% and 85% with the same six
 survivors.
 
+A third RTL change after freeze mends a fault of the register port found
+in the RTL of release 1.3 (design review P1). Commit cb00f14 forms the load
+enable of read_data from the request synchronizer and a new flop
+access_ready, and the cfg side's start term from the pin request, a new
+flop port_idle and an acknowledge synchronizer that resets to 1, so no
+reset can turn either enable on while it asserts. The base revision
+becomes 0x02. The register port unit bench gained reset order cases and an
+exact check of the cfg_ack edge, both seen to fail on a wrong RTL
+(runs/rtl02). The top-level bench, coverage (99.6% and 99.3%) and the
+mutant draw (90% and 85%, the same six survivors) gave the same results,
+and the frame and iteration intervals stayed at 10,924 and 517 cycles.
+
 ## Known misses
 
-Release 1.3 misses no target with a limit. The following weaknesses are
-known:
+The head's layout (runs/signoff28) misses one target with a limit, and
+release 1.3 misses none but carries a functional fault:
 
-- Clock tree against the plan: insertion delay 3.666 to 4.139 ns at ss
-  against about 3 ns, and 0.325 ns of skew between registers that
-  exchange data against 0.3 ns (runs/signoff26). Neither has a limit of
-  its own.
-- Small margins: setup at ss +0.109 ns on a layer-schedule path of 25
-  cells, most of them wire buffers, and hold at ff +27 ps.
+- Clock-net transition on runs/signoff28: clk1 of snap1 (port 1, unused,
+  csb1 tied high) sees 0.505 ns at ss against 0.40 ns. The clock stage
+  hangs it on a clkbuf_16 beside the nearest free leaf buffer, 743 um of
+  routed wire away; the met4 run ends on the pin's small gate area (the
+  run-time LEF's 0.06 um2), so the routing stage gave the net 33 diodes and
+  the first ECO round 88 more. Release 1.3 had 0.364 ns on the same pin.
+  No fix has been tried; the row stands in signoff/pending.
+- Release 1.3 can return a read that mixes the value read and the reset
+  value when core_rst_n asserts after the cfg side has caught the
+  acknowledge (design review P1). The head mends it.
+- Clock tree against the plan: insertion delay 3.693 to 4.385 ns at ss
+  against about 3 ns, and 0.507 ns of skew between registers that
+  exchange data against 0.3 ns (runs/signoff28; 0.325 ns in
+  runs/signoff26). Neither has a limit of its own.
+- Small margin: hold at ff +23 ps (runs/signoff28).
+- The first ECO round of runs/signoff28 routed two nets in the cstate
+  strip that it had buffered into routes three times their boxes
+  (616 to 2,101 um), and ended with more transition misses than it began
+  with (268 to 308 at ss); the later rounds cleared them by buffering.
 - Global routing can send a net from the cstate strip round a cstate
   macro (runs/signoff16, runs/signoff18, runs/signoff25). The ECO rounds
   now route such a net again when it lies on a setup path below 0.1 ns;
   a detour on a path with more slack is buffered along its route, and the
   cause of the detour in the router was not traced.
-- The flops of 17 spare groups stand up to 542 um from the rest of their
+- The flops of 19 spare groups stand up to 556 um from the rest of their
   group, beside the nearest directly clocked register, so a change that
   needs a flop there routes farther.
+- The nets of the other revision bits pass over the cell of revision bit 0
+  on met1, so a metal change that sets bit 0 leaves shorts that the ECO
+  stage answers by routing those nets again (runs/eco03).
 - An ECO round whose detailed route leaves markers is run again with the
   marked nets routed from global routing on (flow/eco_round.sh); releasing
   a held net for detailed routing alone stops the router on DRT-0218
   (runs/signoff20).
-- Spare-cell use has been rehearsed only on eco/rehearsal (runs/eco01,
-  runs/eco02); its router marker and DRT-1231 path, which routes an
-  untouched net again, never ran, and one 800 um net into a mux input kept
-  a met4 antenna violation with two spare diodes on it in a trial.
+- Spare-cell use has been rehearsed only on eco/rehearsal (runs/eco01 to
+  runs/eco03). Its path that routes an untouched net again has run on
+  router markers (runs/eco03) but never on DRT-1231, and one 800 um net
+  into a mux input kept a met4 antenna violation with two spare diodes on
+  it in a trial.
 - The dont_touch nets are freed around every antenna repair of the flow
   (ODB-0373 in runs/signoff24), so a revision or spare net can take a
-  diode; the layouts so far needed none on them.
+  diode; in runs/signoff28 layer_revision[0] carries one.
 - Write-only macro ports take the nearest free leaf, not a leaf of their
   write registers; a vote three cells back gave clock pins up to 1.45 ns
   (runs/signoff21, design review E1).
@@ -200,28 +245,26 @@ known:
   rounds never touch clock nets and fail on any change to a trunk cell
   (design review D8).
 - A driver resized by the last ECO round raises the load on its own input
-  nets with no round after it (design review E4); in runs/signoff26 the
-  last round resized one.
+  nets with no round after it (design review E4); in runs/signoff28 the
+  last round resized four.
 - The flow's timer leaves an SRAM read pin out of its capacitance
   violator list (runs/signoff14), so the flow reads the full pin list
   instead; the cause in the timer was not traced.
 - The ECO rounds check their own routing for opens, router violations and
   antennas, but the router reports no violation against a held net, so a
   short against one is found only by the sign-off (runs/signoff09).
-- The routing stage places its antenna diodes without the tie cells'
-  padding; no diode has landed against a tie cell there yet.
 - Six mutants survive; runs/function02 gives the reasoning for each.
 
 ## Size
 
-The full RTL with LANES = 16 synthesizes to 31,909 cells including the ten
-macros, about 29,600 standard cells without buffers, ties and macros. LANES = 8
-would halve the check lanes and move the count further from the planned
-36,000, so LANES stays 16. The layout of runs/signoff26 (release 1.3) holds
-487,086 um2 of standard cells, antenna diodes and 235 ECO buffers
-included, besides the taps and the fill, of which 8,695 um2 are the 1,056
-cells of the 66 spare groups. Release 1.2 (runs/signoff22) held
-481,430 um2.
+The full RTL with LANES = 16 synthesizes to 31,724 standard cells and the
+ten macros, of which the sign-off's size check counts 29,384 as logic
+(runs/signoff28). LANES = 8 would halve the check lanes and move the count
+further from the planned 36,000, so LANES stays 16. The layout of
+runs/signoff28 holds 495,127 um2 of standard cells, antenna diodes and 270
+ECO buffers included, besides the taps and the fill, of which 9,098 um2
+are the 1,104 cells of the 69 spare groups. Release 1.3 (runs/signoff26)
+held 487,086 um2.
 
 ## Using it
 
