@@ -89,3 +89,5 @@ release04,signoff run signoff/addax_ldpc.toml --release -j 10 at d74e73e on the 
 signoff27,make signoff from a clean checkout of cb00f14 at eight threads (register port change; base revision 0x02): stopped in ECO round 1 on DPL-0033 (a diode of the detailed-routing antenna passes against the tie cell snap1.u_macro_65); extracted timing of the routed database (setup at ss; hold worst at ff),0.120,0.000,0.022,0,,
 signoff28,make signoff from a clean checkout of 90bfabd at eight threads; clone moved to 6488605 (records and the rehearsal change file) before the sign-off and to 814dee1 (ECO stage diode reach) before the rehearsal (SIGNOFF PASS 30 passed; every own check passes but clock_transition: 0.505 ns on snap1 clk1 with 121 antenna diodes; not signed off),0.175,0.000,0.023,0,0,495127
 eco03,make eco-signoff of eco/rehearsal on the runs/signoff28 layout (change file for the new netlist; at 6488605 eco_metal stopped on an antenna with no spare diode within 60 um; at 814dee1 the sign-off failed electrical with 1.248 ns on an o21ai_0 net; at f2e748d 11 spare cells; 24 nets; 1 untouched net routed again; 1 spare diode; ECO METAL PASS; SIGNOFF PASS 30 passed with frozen and equiv; clock_transition fails on the base pin),0.174,0.000,0.023,0,0,495127
+rtl02,register port load enables from flops that their reset clears (port unit bench 3 seeds pass with reset order cases and the exact cfg_ack edge check; the same bench on the release 1.3 RTL 14 errors; with the acknowledge synchronizer resetting to 0 172 errors; top-level bench 12 of 12; frame 10924 and iteration 517 cycles),,,,,,
+eco03t,trial of the new rehearsal change file on the runs/signoff27 routed database at four threads (revision bit 0 to HI left three met1 shorts against layer_revision[1] and [4]; routed again; layer_revision[1] at 400.85 against 400 met3 side area with no spare diode within 60 um; stage failed),,,,,,
