@@ -465,6 +465,41 @@ foreach iterm $macro_clock_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "  buffer [$buffer getName] beside [$driver getName]"
+
+    # An unused port (chip select tied) also gets a buffer at the row
+    # nearest its pin. Its long wire then ends on a buffer input, 14 times
+    # the pin's gate area, and is routed and repaired with the trunks. On
+    # the pin itself that wire stayed over the antenna rule with 121 diodes
+    # and reached 0.505 ns at ss (runs/signoff28).
+    set select [[$inst findITerm csb$port] getNet]
+    set tied [expr {$select ne "NULL" && [$select getFirstDriverInst] ne "NULL"
+                    && [[[$select getFirstDriverInst] getMaster] getName] eq $::env(KIT_TIE_CELL)}]
+    if {$tied} {
+      set nearest ""
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+        set distance [expr {abs($row_x - $pin_x) + abs([$box yMin] - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set site [list $row_x [$box yMin]]
+        }
+      }
+      if {$nearest ne "" && $nearest <= $::env(CTS_MACRO_REACH) * $dbu} {
+        set pin_buffer [odb::dbInst_create $block $master core_clk_macro_pin_$macro_buffers]
+        set pin_net [odb::dbNet_create $block clknet_core_clk_macro_pin_$macro_buffers]
+        $pin_net setSigType CLOCK
+        [$pin_buffer findITerm A] connect $net
+        $iterm disconnect
+        $iterm connect $pin_net
+        [$pin_buffer findITerm X] connect $pin_net
+        $pin_buffer setLocation {*}$site
+        $pin_buffer setPlacementStatus PLACED
+        puts "  buffer [$pin_buffer getName] [expr {$nearest / $dbu}] um from the pin"
+      } else {
+        puts "  no row within $::env(CTS_MACRO_REACH) um of the pin"
+      }
+    }
   }
 }
 

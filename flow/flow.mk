@@ -219,7 +219,7 @@ $(FLOW_BUILD)/4_3_placed.odb: $(flow_keys)/4_3_placed.key
 clock-tree: $(FLOW_BUILD)/5_1_clocked.odb $(flow_reports)/clock_regions.rpt
 
 $(flow_keys)/5_1_clocked.key: $(FLOW_BUILD)/4_3_placed.odb flow/clock_tree.tcl flow/clock_regions.tcl flow/clock_nets.tcl $(flow_timing_inputs) FORCE
-	$(call flow_key,CTS_% REPAIR_% ROUTE_% DPL_%)
+	$(call flow_key,CTS_% REPAIR_% ROUTE_% DPL_% KIT_TIE_CELL)
 $(FLOW_BUILD)/5_1_clocked.odb: $(flow_keys)/5_1_clocked.key
 	$(call flow_step,$(OPENROAD) flow/clock_tree.tcl,$(FLOW_BUILD)/4_3_placed.odb)
 

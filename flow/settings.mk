@@ -223,6 +223,8 @@ CTS_GATE_CELL        := sky130_fd_sc_hd__sdlclkp_4
 # macro port more than CTS_MACRO_REACH um from its leaf buffer gets a
 # buffer of its own beside that leaf buffer: a clkbuf_16, since clkbuf_8
 # gave up to 0.52 ns at ss on the 800 um to the macro (runs/signoff19).
+# An unused port's pin gets a second one at the nearest row within the
+# same reach (runs/signoff29).
 CTS_BRANCH_SPACING   := 1000
 CTS_CHANNEL_REACH    := 30
 CTS_GATE_REACH       := 400
