@@ -488,10 +488,19 @@ three cells back hung the cstate and posterior write ports on leaves of
 their write registers up to about 1,000 um away, and was withdrawn.) A macro clock
 pin more than 250 um from its leaf buffer gets a clkbuf_16 of its own
 beside that leaf buffer, so that the wire to the macro, up to 800 um, does
-not load the leaf's registers.
+not load the leaf's registers. The clock pin of an unused port (chip select
+tied high) then gets a second clkbuf_16 at the row nearest the pin, if one
+lies within 250 um. The long wire ends on that buffer's input, whose gate
+area is 14 times the 0.06 um2 that the run-time LEF gives the macro pin,
+and it is routed and repaired with the trunks. This applies to port 1 of
+snap0 and snap1, whose second buffers stand in the channel east of them,
+about 37 um from the pin. chbuf0 and chbuf1 stand at the core's west edge
+with no row within 250 um of their port-1 clock pins, which keep the one
+buffer and a wire of about 700 um on the pin.
 
-The nets above the leaf buffers, 218 of them, are the trunks. They carry a
-non-default rule of twice the minimum width and spacing on met3 and met4.
+The nets above the leaf buffers, 243 of them in runs/signoff29, are the
+trunks. They carry a non-default rule of twice the minimum width and
+spacing on met3 and met4.
 The trunk stage (make trunks) routes them alone, before any signal net, with
 via stacks down to the pins, repairs their antennas with diodes beside
 their sinks, fixes every cell on them and writes a digest of their wires

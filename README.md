@@ -286,7 +286,7 @@ build/flow and reruns only when the content of its inputs changes:
 | `make synth` | synthesis |
 | `make place` | floorplan, macros, pins, taps, grid, SRAM read registers and input buffers, global placement, spare groups, their flops beside a directly clocked register where the group has none within 60 um, and the row of layer-revision cells (3_2_spares), scan chains and the CI checks |
 | `make place-detail` | fanout trees, repair and detailed placement |
-| `make clock-tree` | macro clock pins off the tree, clock gates at their clusters, the registers shared out by region onto taps, the builder's trees below each region and each gate, registers that the builder leaves on nets above the leaf buffers moved to the nearest leaf, macro clock pins on their read registers' leaves (or the nearest leaf) with a clkbuf_16 beside the leaf buffer for a pin over 250 um away, an entry chain, root and one branch per region placed by script with equal stage counts, heavy tree nets shared among cloned drivers, regions and gates balanced with delay cells, repair of setup and hold against the tree, the trunk rule; reports/clock_regions.rpt (arrival and skew by region at ss and ff) |
+| `make clock-tree` | macro clock pins off the tree, clock gates at their clusters, the registers shared out by region onto taps, the builder's trees below each region and each gate, registers that the builder leaves on nets above the leaf buffers moved to the nearest leaf, macro clock pins on their read registers' leaves (or the nearest leaf) with a clkbuf_16 beside the leaf buffer for a pin over 250 um away and, for an unused port's pin, a second one at the nearest row, an entry chain, root and one branch per region placed by script with equal stage counts, heavy tree nets shared among cloned drivers, regions and gates balanced with delay cells, repair of setup and hold against the tree, the trunk rule; reports/clock_regions.rpt (arrival and skew by region at ss and ff) |
 | `make trunks` | the nets above the leaf buffers routed alone on met3 and met4 at twice the minimum width and spacing, their antennas repaired with diodes beside their sinks, their cells fixed and a digest of their wires written; scripts/clock_routing.py and scripts/clock_transition.py --trunks must pass on the result |
 | `make clock-gate-regions` | each clock gate with the regions of its registers, on the placed database (or CLOCK_GATE_DB) |
 | `make route` | global routing with the trunks held, repair, antenna repair, detailed routing with up to three rounds of diodes, four ECO rounds (clock wires kept out), fill; each stage checks the trunk wires against the digest |
