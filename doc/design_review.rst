@@ -648,15 +648,15 @@ M2  passes: the eight revision cells keep their names to the final layout,
     rehearsal moves bit 0 to HI (runs/eco02)
 M3  passes: the rehearsal changes only D, RESET_B and Q nets of its spare
     flop, and the frozen clock_tree item passes (runs/eco01, runs/eco02)
-M4  passes on markers: in runs/eco03 the shorts beside revision bit 0
-    named layer_revision[1] and [3], which the stage routed again and
-    listed; DRT-1231 has named no net in any run
+M4  passes on markers: the shorts beside revision bit 0 named
+    layer_revision[1] and [3] in runs/eco03 and layer_revision[1] and [4]
+    in runs/eco04, which the stage routed again and listed; DRT-1231 has
+    named no net in any run
 M5  66 groups of 16 cells, 1,056 cells and 8,695 um2, every register within
     143.2 um of a group (runs/signoff26)
 P1  the reset order cases pass, and fail on the RTL of release 1.3 (four
     reads returned 0, two held requests loaded in a cfg reset); the exact
     cfg_ack edge check fails on an acknowledge synchronizer that resets to
-    0 (runs/rtl02); the layout of runs/signoff28 passes crossings,
-    equivalence and the gate-level bench with the change, but is not
-    signed off (one clock pin over 0.40 ns)
+    0 (runs/rtl02); release 1.4 (runs/signoff29) carries the change and
+    passes crossings, equivalence and the gate-level bench with it
 === =======================================================================

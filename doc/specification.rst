@@ -515,72 +515,68 @@ channel east of cstate1 round cstate1 (runs/signoff18). cfg_clk has a small tree
 the register port, behind one entry buffer, and its nets above the leaves
 are trunks too.
 
-The figures of the routed layout of runs/signoff28 (the register port
-change, not signed off) are listed below, at ss_100C_1v60 on the extracted
-wires without derates (scripts/physical_figures.py), with the sign-off's
-clocks check and the project's clock scripts, against the layout of release
-1.3 (runs/signoff26).
+The figures of the routed layout of runs/signoff29 are listed below, at
+ss_100C_1v60 on the extracted wires without derates
+(scripts/physical_figures.py), with the sign-off's clocks check and the
+project's clock scripts, against the layout of release 1.3
+(runs/signoff26).
 
 ================================================  ==================  ==================  ==========
-Figure                                            runs/signoff28      runs/signoff26      Plan
+Figure                                            runs/signoff29      runs/signoff26      Plan
 ================================================  ==================  ==================  ==========
-core_clk levels from the pin                      13                  12
-core_clk insertion delay, registers               3.69 to 4.39 ns,    3.67 to 4.14 ns,    about 3 ns
-                                                  mean 4.06 ns        mean 3.94 ns
-core_clk insertion delay, macro clock pins        3.86 to 4.74 ns     3.86 to 4.37 ns     balanced
-Worst skew, registers that exchange data          0.507 ns            0.325 ns            0.3 ns
-Port registers against their mean (clocks check)  0.231 ns, pass      0.198 ns, pass      0.5 ns
-Clock-pin transition at tt (clocks check)         128.4 ps, pass      127.4 ps, pass      150 ps
-Clock-net transition at ss (clock_transition.py)  1 of 9,158 pins     0 of 8,942 pins     0.40 ns
+core_clk levels from the pin                      14                  12
+core_clk insertion delay, registers               3.72 to 4.38 ns,    3.67 to 4.14 ns,    about 3 ns
+                                                  mean 4.07 ns        mean 3.94 ns
+core_clk insertion delay, macro clock pins        3.90 to 4.83 ns     3.86 to 4.37 ns     balanced
+Worst skew, registers that exchange data          0.505 ns            0.325 ns            0.3 ns
+Port registers against their mean (clocks check)  0.221 ns, pass      0.198 ns, pass      0.5 ns
+Clock-pin transition at tt (clocks check)         116.8 ps, pass      127.4 ps, pass      150 ps
+Clock-net transition at ss (clock_transition.py)  0 of 9,047 pins     0 of 8,942 pins     0.40 ns
                                                   over, worst         over, worst
-                                                  0.505 ns            0.364 ns
+                                                  0.340 ns            0.364 ns
 Trunk wire off met3 and met4 (clock_routing.py)   none                none                none
 ================================================  ==================  ==================  ==========
 
-The core_clk tree of runs/signoff28 is listed below by level, as
+The core_clk tree of runs/signoff29 is listed below by level, as
 scripts/clock_tree_report.py prints it from the routed database: the cells
 N stages from the pin, their nets, the register and macro clock pins on
 those nets, the routed wire by layer and the rising arrival at ss on the
 extracted wires without derates. Levels 0 to 8 hold only trunks, all on
-met3 and met4.
+met3 and met4. Level 13 holds the second buffers of the unused ports of
+snap0 and snap1, whose pins are the deepest sinks.
 
 =====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 Level  Cells                                                                        Nets  Registers  Macros  met1 um  met2 um  met3 um  met4 um  Arrival min ns  Arrival max ns
 =====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 0      clock pin 1                                                                     1          0       0      0.0      0.0      1.1     28.6           0.072           0.072
-1      clkbuf_16 1                                                                     1          0       0      0.0      0.0    343.8    478.7           0.451           0.451
-2      clkbuf_16 1                                                                     1          0       0      0.0      0.0    247.9    561.7           0.902           0.902
-3      clkbuf_16 1                                                                     1          0       0      0.0      0.0     66.9     46.5           1.331           1.331
-4      clkbuf_16 13                                                                   13          0       0      0.0      0.0   1331.4   1589.0           1.604           1.791
-5      clkbuf_16 6, clkdlybuf4s18_2 1, clkdlybuf4s25_2 2, clkdlybuf4s50_2 4           13          0       0      0.0      0.0   2131.2   1292.5           1.804           2.685
-6      clkbuf_16 14, clkbuf_2 3, clkdlybuf4s18_2 2, clkdlybuf4s50_2 1, sdlclkp_4 1    21          0       0      0.0      0.0   8790.3   4840.3           2.007           3.415
-7      clkbuf_16 9, clkdlybuf4s25_2 1, clkdlybuf4s50_2 1, sdlclkp_4 21                32          0       0      0.0      0.0   3123.7    935.5           2.396           3.728
-8      clkbuf_16 35, clkdlybuf4s18_2 4, clkdlybuf4s50_2 1                             40          0       0      0.0      0.0   5740.7   4896.0           2.930           4.013
-9      clkbuf_16 151, sdlclkp_4 2                                                    153       1255       1   7282.0   6887.5   7303.8   5530.2           3.249           4.294
-10     clkbuf_16 177                                                                 177       1332       0   9318.3   7032.1  10267.9   9813.4           3.546           4.385
-11     clkbuf_16 433                                                                 433       4423      12  27463.4  21179.2   2186.9     44.6           3.794           4.675
-12     clkbuf_16 7                                                                     7          0       7    889.2   2151.0    392.1    638.2           4.278           4.740
-All                                                                                  893       7010      20  44952.9  37249.8  41927.6  30695.2
+1      clkbuf_16 1                                                                     1          0       0      0.0      0.0    343.8    478.7           0.452           0.452
+2      clkbuf_16 1                                                                     1          0       0      0.0      0.0    247.9    561.7           0.910           0.910
+3      clkbuf_16 1                                                                     1          0       0      0.0      0.0     66.9     46.5           1.343           1.343
+4      clkbuf_16 13                                                                   13          0       0      0.0      0.0   1331.4   1589.0           1.617           1.805
+5      clkbuf_16 6, clkdlybuf4s18_2 1, clkdlybuf4s25_2 2, clkdlybuf4s50_2 4           13          0       0      0.0      0.0   2128.7   1292.5           1.817           2.699
+6      clkbuf_16 14, clkbuf_2 3, clkdlybuf4s18_2 2, clkdlybuf4s50_2 1, sdlclkp_4 1    21          0       0      0.0      0.0   8784.8   4844.4           2.021           3.425
+7      clkbuf_16 9, clkdlybuf4s25_2 1, clkdlybuf4s50_2 1, sdlclkp_4 21                32          0       0      0.0      0.0   3123.7    937.5           2.410           3.738
+8      clkbuf_16 35, clkdlybuf4s18_2 4, clkdlybuf4s50_2 1                             40          0       0      0.0      0.0   5740.3   4896.0           2.944           4.023
+9      clkbuf_16 151, sdlclkp_4 2                                                    153       1255       1   7271.2   6851.8   7303.8   5530.2           3.262           4.305
+10     clkbuf_16 177                                                                 177       1332       0   9431.8   6989.1  10215.7   9829.5           3.559           4.384
+11     clkbuf_16 433                                                                 433       4423      12  27435.4  21089.8   2240.8     88.1           3.807           4.716
+12     clkbuf_16 7                                                                     7          0       5    632.7   1657.7    448.1   1139.0           4.280           4.575
+13     clkbuf_16 2                                                                     2          0       2      6.4      3.1     65.1      3.1           4.693           4.834
+All                                                                                  895       7010      20  44777.6  36591.5  42042.2  31264.7
 =====  ===========================================================================  ====  =========  ======  =======  =======  =======  =======  ==============  ==============
 
 The insertion delay misses the plan's 3 ns. A clkbuf_16 takes 0.3 to
 0.45 ns a stage at ss, the pin lies 1.6 mm from the root behind two entry
 buffers, and the registers lie six to eight stages below the root; the
 balancing then delays every region to the latest one, the west band behind
-three 900 um hops. The skew between registers that exchange data, 0.507 ns
-in runs/signoff28 and 0.325 ns in runs/signoff26, is over the plan's
+three 900 um hops. The skew between registers that exchange data, 0.505 ns
+in runs/signoff29 and 0.325 ns in runs/signoff26, is over the plan's
 0.3 ns: the builder's trees spread their own registers by up to 0.43 ns in
 the lane region before routing (reports/clock_regions.rpt), and the clone
-pass moves drivers after the builder has balanced them. In runs/signoff28
-the builder gave the lane region one more level.
-
-The one clock pin over 0.40 ns in runs/signoff28 is clk1 of snap1, an
-unused port. It hangs on a clkbuf_16 beside its leaf buffer, 743 um of
-routed wire away, and the antenna repairs put 121 diodes on that net, since
-its met4 run ends on the pin's small gate area; with them the pin sees
-0.505 ns (runs/signoff28). Port budgets count from the mean clock arrival
-at the registers, so the insertion delay from the pin does not consume
-them.
+pass moves drivers after the builder has balanced them. Since the register
+port change (runs/signoff28) the builder gives the lane region one more
+level. Port budgets count from the mean clock arrival at the registers, so
+the insertion delay from the pin does not consume them.
 
 
 13 Timing
@@ -740,23 +736,23 @@ the release under a frozen table.
 16.4 Figures
 ------------
 
-The figures of the layout of runs/signoff28 are listed below, from
+The figures of the layout of runs/signoff29 are listed below, from
 scripts/spare_report.py and the sign-off on the final database, with those
 of release 1.3 (runs/signoff26).
 
 ======================================== ========================= =========================
-Figure                                   runs/signoff28            runs/signoff26
+Figure                                   runs/signoff29            runs/signoff26
 ======================================== ========================= =========================
 Spare groups                             69 (16 cells each)        66 (16 cells each)
 Spare cells, area                        1,104 cells, 9,098 um2    1,056 cells, 8,695 um2
 Groups with their flops apart            19                        17
 Largest register distance to a group     143.3 um (bound 150 um)   143.2 um (bound 150 um)
 Spare flop to ungated register, worst    62.7 um (bound 120 um)    65.4 um (bound 120 um)
-Utilization with and without spares      47.77% and 47.63%         47.64% and 47.50%
+Utilization with and without spares      47.76% and 47.62%         47.64% and 47.50%
 Revision cells                           8, FIRM, one row at       8, FIRM, one row at
                                          y 155.0 um                y 179.5 um
 Spare flops, repair sized up             10 of 138                 7 of 132
-Clock-pin slew at tt (clocks check)      128.4 ps on the worst of  127.4 ps on the worst of
+Clock-pin slew at tt (clocks check)      116.8 ps on the worst of  127.4 ps on the worst of
                                          7,128 pins, limit 150 ps  7,121 pins, limit 150 ps
 ======================================== ========================= =========================
 

@@ -20,7 +20,7 @@ signoff01,first full sign-off of the routed layout (commit 3db7070),-0.215,,-0.6
 signoff02,make signoff in a clean clone at a36f844 (stopped after detailed route at 0 violations: ODB-0269 missing reports folder),,,,0,0,
 route04,trial on the netlist before the rename (lost: GRT-0183 in antenna repair after 0 violations),,,,0,0,
 signoff03,make signoff from a clean checkout at 1268e8e (full sign-off; only stale pending row failed),-0.190,-1.681,-0.709,0,0,487728
-route06,input buffers and clock wire limit at six threads (flow view after clock tree; stopped after the first detailed route: 45 antenna nets, none at an SRAM pin),0.060,0.000,0.020,,,
+route06,"input buffers and clock wire limit at six threads (flow view after clock tree; stopped after the first detailed route: 45 antenna nets, none at an SRAM pin)",0.060,0.000,0.020,,,
 signoff04,make signoff from a clean checkout at 9eebc43 (stopped after lvs; antenna rounds stopped on GRT-0183),-0.687,-9.935,-0.553,0,0,
 signoff05,second antenna stage on the 9eebc43 layout (104 clock nets open; stage taken out),-0.467,-1.156,-0.047,0,0,486720
 signoff06,make signoff from a clean checkout at e449fe0 (own clock tree top; equiv and rtl fail on two macro clock pins),-0.100,-0.105,0.039,0,0,477593
@@ -32,7 +32,7 @@ route08,ECO round trials on the 9eebc43 routed database (flow view after repair 
 signoff07,make signoff from a clean checkout at df9c540 (macro clock pins on free leaves; equiv and rtl pass; hold misses at tt and ff),-0.149,-0.580,-0.088,0,0,485179
 cts03,own top of the core_clk tree on a 4-thread rebuild of df9c540 (flow extracted reports after detailed routing; clones beside their drivers),-0.320,-0.631,0.009,0,0,
 route09,ECO round with every other net held on the df9c540 routed database (t5 checkpoint extracted; the stage itself stops on 15 antenna nets),-1.229,-16.550,-0.006,,0,
-signoff08,make signoff from a clean checkout at 899b2f6 (own clock top; setup, hold, port skew and clock-pin slew pass; electrical open),0.102,0.000,0.028,0,0,481901
+signoff08,"make signoff from a clean checkout at 899b2f6 (own clock top; setup, hold, port skew and clock-pin slew pass; electrical open)",0.102,0.000,0.028,0,0,481901
 route10,wire model fitted to the signoff08 extraction and tried at global routing (flow estimate on the re-route after repair; stopped on EST-0104),-1.410,-13.980,0.020,0,,
 route10,second trial: repair after the antenna repair in its own session on the platform wire model (flow extracted reports; transition 482 pins at ss),0.107,0.000,0.024,0,0,
 release01,release 1.0: make signoff and signoff run --release from a clean checkout at 3741602 (layout of signoff08 rebuilt byte for byte; electrical open),0.102,0.000,0.028,0,0,481901
@@ -68,7 +68,7 @@ cts08,trial t1 with ECO rounds 1 to 3 run again with the trunks held and taken a
 cts08,trial t4 from the signoff18 5_2 database: global routing with -critical_nets_percentage 10 (6_2_detailed; the channel-to-strip net still routed round cstate1 at 2288 um; stopped there),,,,0,,
 signoff18,make signoff from a clean checkout of cdd955f moved to 1269377 before the ECO rounds (designed clock top with the channel kept clear; trunks routed first; ECO rounds with trunk obstructions; FLOW_THREADS=6; SIGNOFF FAIL 26 passed: slack -0.294 ns on 2 endpoints; clocks tt slew 151 ps on 4 pins; electrical 6 pins at ss; rebuilt on the release views; clock_routing and clock_transition pass),-0.294,-0.555,0.010,0,0,481709
 cts08,trial t2 under make on the four-gate placement (trunk stage stopped on its own check: 4 met3 spacing violations between two delay cells' nets placed on one spot; one left with later cells 10 um apart; led to CTS_CELL_PADDING),,,,0,4,
-cts08,trial t3 from the signoff17 4_3 database with the entry chain and the north/south/west branches through the lane region (5_2 trunks: 218 routed, 0 violations; clock_transition --trunks worst 0.285 ns; trunk wire in the channel east of the cstate macros 784 um against 1995 um),,,,0,0,
+cts08,"trial t3 from the signoff17 4_3 database with the entry chain and the north/south/west branches through the lane region (5_2 trunks: 218 routed, 0 violations; clock_transition --trunks worst 0.285 ns; trunk wire in the channel east of the cstate macros 784 um against 1995 um)",,,,0,0,
 signoff19,make signoff from a clean checkout of 98a42e2 (global routing without trunk obstructions; far macro clock pins on a clkbuf_8 beside their leaf; ECO resizes weak drivers; eight threads; every sign-off item passed apart from three stale pending rows; clock_transition failed on 7 macro clock pins at up to 0.522 ns),0.413,0.000,0.010,0,0,480920
 signoff20,make signoff from a clean checkout of 2c66b45 (clkbuf_16 macro clock buffers; stopped in ECO round 2 by 4 met1 spacing violations against held nets; 6_3_eco extracted),0.366,0.000,0.030,0,4,
 signoff21,make signoff from a clean checkout of dc1362d (write ports voted three cells back; registers not resized; stopped in ECO round 3; macro write clock pins 0.80 to 1.45 ns at ss; 6_4_eco extracted),-0.077,-0.126,0.010,0,0,
@@ -91,3 +91,5 @@ signoff28,make signoff from a clean checkout of 90bfabd at eight threads; clone 
 eco03,make eco-signoff of eco/rehearsal on the runs/signoff28 layout (change file for the new netlist; at 6488605 eco_metal stopped on an antenna with no spare diode within 60 um; at 814dee1 the sign-off failed electrical with 1.248 ns on an o21ai_0 net; at f2e748d 11 spare cells; 24 nets; 1 untouched net routed again; 1 spare diode; ECO METAL PASS; SIGNOFF PASS 30 passed with frozen and equiv; clock_transition fails on the base pin),0.174,0.000,0.023,0,0,495127
 rtl02,register port load enables from flops that their reset clears (port unit bench 3 seeds pass with reset order cases and the exact cfg_ack edge check; the same bench on the release 1.3 RTL 14 errors; with the acknowledge synchronizer resetting to 0 172 errors; top-level bench 12 of 12; frame 10924 and iteration 517 cycles),,,,,,
 eco03t,trial of the new rehearsal change file on the runs/signoff27 routed database at four threads (revision bit 0 to HI left three met1 shorts against layer_revision[1] and [4]; routed again; layer_revision[1] at 400.85 against 400 met3 side area with no spare diode within 60 um; stage failed),,,,,,
+signoff29,make signoff from a clean checkout of 9f4ca0d at eight threads (second clkbuf_16 at the row nearest an unused port's clock pin); clone moved to 9e96b7e (specification and README) before the sign-off (SIGNOFF PASS 30 passed; every own check passes; clock_transition worst 0.340 ns; snap1 clk1 0.505 to 0.078 ns; first ECO round run again after three met1 markers),0.253,0.000,0.024,0,0,494637
+eco04,make eco-signoff of eco/rehearsal on the runs/signoff29 layout (change file of runs/eco03 unchanged; 11 spare cells; 23 nets; 2 untouched nets routed again after markers; 1 spare diode; ECO METAL PASS; SIGNOFF PASS 30 passed with frozen and equiv; eco-signoff PASS),0.253,0.000,0.024,0,0,494637

@@ -9,94 +9,90 @@ flat block on sky130hd at 75 MHz with ten SRAM macros, signed off at the
 long-life grade (ss 1.60 V 100 C with OCV and a 6% aging derate, hold also at
 ff).
 
-![Routed block with spare groups, signal wires on met1 to met4 (runs/signoff28 layout)](runs/figures/final_routed.png)
+![Routed block with spare groups, signal wires on met1 to met4 (runs/signoff29 layout)](runs/figures/final_routed.png)
 
 ## Status
 
-The head is **not signed off**. Its RTL mends a fault of the register port
-(design review P1): a core reset could load read_data from counters being
-cleared while the cfg side completed a read, and a cfg reset could load the
-held request. Every load enable of a flop without reset that the other
-clock captures is now formed from flops that the same reset clears, the
-register port unit bench has reset order cases that fail on the old RTL
-(runs/rtl02), and the base revision is 0x02. A clean checkout of the head's
-flow (runs/signoff28) ended in SIGNOFF PASS with 30 checks passed, and
-every project check passes but scripts/clock_transition.py: clk1 of snap1,
-an unused port's clock pin, sees 0.505 ns at ss against 0.40 ns, on a net
-that the antenna repairs gave 121 diodes. That row stands in
-signoff/pending. No release has been made from the head.
+Release 1.4 (runs/signoff29) is **signed off**: a clean checkout of its
+flow ended in SIGNOFF PASS with 30 checks passed, every project check
+passes, and signoff/pending is empty. It mends a fault of the register
+port that release 1.3 has (design review P1): a core reset could load
+read_data from counters being cleared while the cfg side completed a
+read, and a cfg reset could load the held request. Every load enable of a
+flop without reset that the other clock captures is now formed from flops
+that the same reset clears, the register port unit bench has reset order
+cases that fail on the old RTL (runs/rtl02), and the base revision is
+0x02. The first layout of that RTL (runs/signoff28) missed the clock-net
+transition on clk1 of snap1, an unused port, with 0.505 ns; the clock
+stage now puts a second buffer at the row nearest an unused port's clock
+pin, and the pin sees 0.078 ns.
 
-Release 1.3, commit d74e73e (runs/signoff26, runs/release04), is the last
-signed-off release. It has the register port fault of P1. It adds to
-release 1.2 a read-only REVISION register whose eight layer-revision bits
-come from tie cells of their own, 66 spare groups for metal-only changes,
-and a scripted metal-only ECO stage with its own sign-off configuration.
-
-The table gives the targets against runs/signoff28 (the head's layout; the
+The table gives the targets against runs/signoff29 (release 1.4; the
 figures come from the sign-off and the project's checks of that run,
-commit 6488605 on the layout that 90bfabd builds, and the rehearsal row
-from runs/eco03 at f2e748d on the same layout) and runs/signoff26
-(release 1.3). Closed on runs/signoff28: every target with a limit except
-the clock-net transition. Open: that transition, and the plan figures for
-insertion delay and skew (Known misses).
+commit 9e96b7e on the layout that 9f4ca0d builds, and the rehearsal row
+from runs/eco04 on the same layout) and runs/signoff26 (release 1.3).
+Every target with a limit is met on both. Open: the plan figures for
+insertion delay and skew, which have no limit (Known misses).
 
-| Target | Limit | runs/signoff28 (head, not signed off) | runs/signoff26 (release 1.3) |
+| Target | Limit | runs/signoff29 (release 1.4) | runs/signoff26 (release 1.3) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 passed) | **SIGNOFF PASS** (30 passed) |
-| Rehearsal ECO sign-off (signoff/eco_rehearsal.toml, not released) | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco03); its clock_transition check fails on the base's pin | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco02) |
+| Rehearsal ECO sign-off (signoff/eco_rehearsal.toml, not released) | SIGNOFF PASS | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco04); its project checks pass | **SIGNOFF PASS** (30 passed, frozen and equiv included; runs/eco02) |
 | Frame interval, 20 iterations, back-to-back | 12,000 cycles | 10,924 cycles | 10,924 cycles |
 | Iteration interval | 560 cycles (plan 540) | 517 cycles | 517 cycles |
 | Line and branch coverage | 90% each | 99.6% / 99.3% | 99.6% / 99.3% |
 | Mutants, all modules / control | 85% / 70% | 90% / 85% | 90% / 85% |
 | Gate-level bench | all runs pass | 24 of 24 | 24 of 24 |
 | Final netlist against the RTL and the synthesized netlist | proved | pass | pass |
-| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.175 ns | +0.109 ns |
-| Hold at ss / tt / ff | 0 ns | +0.291 / +0.091 / +0.023 ns | +0.255 / +0.092 / +0.027 ns |
-| Port skew (with macros) | 0.5 ns | 0.231 ns | 0.198 ns |
-| Clock-pin transition at tt | 150 ps | 128.4 ps | 127.4 ps |
+| Setup at ss_100C_1v60, 75 MHz, aging derate | 0 ns | +0.253 ns | +0.109 ns |
+| Hold at ss / tt / ff | 0 ns | +0.290 / +0.092 / +0.024 ns | +0.255 / +0.092 / +0.027 ns |
+| Port skew (with macros) | 0.5 ns | 0.221 ns | 0.198 ns |
+| Clock-pin transition at tt | 150 ps | 116.8 ps | 127.4 ps |
 | Max transition, data nets | 0.75 ns | pass at every corner | pass at every corner |
-| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | **fail**: 1 of 9,158 pins, 0.505 ns on snap1 clk1 (unused port) | pass (worst 0.364 ns) |
+| Max transition, clock nets (scripts/clock_transition.py) | 0.40 ns | pass (worst 0.340 ns) | pass (worst 0.364 ns) |
 | Capacitance | Liberty | pass at every corner | pass at every corner |
 | Antenna, parasitics, routing, DRC, LVS | clean | clean | clean |
 | Static IR drop | 2% per rail | 0.117% (2.1 mV) | 0.117% (2.1 mV) |
 | Power on the bench workload | | 135.7 mW | 134.8 mW |
 | Starting utilization | 45% | 44.70% | 44.66% |
-| Placed utilization, spares included | | 48.75% | 48.62% |
+| Placed utilization, spares included | | 48.74% | 48.62% |
 | Outline (goal) | at most 6,404,200 um2 | 6,404,182 um2 | 6,404,182 um2 |
-| Cell area | | 495,127 um2 | 487,086 um2 |
+| Cell area | | 494,637 um2 | 487,086 um2 |
 | Spare groups (scripts/spare_report.py) | every register within 150 um | 69 groups, 1,104 cells, 9,098 um2; 143.3 um worst | 66 groups, 1,056 cells, 8,695 um2; 143.2 um worst |
 | Clock trunks on met3/met4 at double width and spacing (scripts/clock_routing.py) | script passes | pass (0 pieces) | pass (0 pieces) |
-| core_clk insertion delay at ss (plan) | about 3 ns | 3.693 to 4.385 ns, mean 4.055 ns | 3.666 to 4.139 ns, mean 3.943 ns |
-| Skew between registers that exchange data (plan) | 0.3 ns | 0.507 ns worst | 0.325 ns worst |
+| core_clk insertion delay at ss (plan) | about 3 ns | 3.720 to 4.384 ns, mean 4.068 ns | 3.666 to 4.139 ns, mean 3.943 ns |
+| Skew between registers that exchange data (plan) | 0.3 ns | 0.505 ns worst | 0.325 ns worst |
 | Scan shift, four-state reset, SDC derates | scripts pass | pass | pass |
-| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.610 ns; 6.17 ns against 23.0 ns) | pass (0.644 ns; 6.85 ns against 23.2 ns) |
+| Scan-enable tree at ss against the shift period (scripts/scan_enable.py) | script passes | pass (0.594 ns; 6.22 ns against 23.2 ns) | pass (0.644 ns; 6.85 ns against 23.2 ns) |
 | Hand-off views: Liberty models and LEF abstract against the layout | scripts pass | pass (704 arcs, worst 4.8 ps) | pass (704 arcs, worst 4.7 ps) |
 
 Coverage and mutant percentages are the sign-off report's figures.
-runs/excerpts/signoff28.txt holds the verdict lines and the project
-checks' summaries of runs/signoff28, runs/excerpts/signoff26.txt and
+runs/excerpts/signoff29.txt holds the verdict lines and the project
+checks' summaries of runs/signoff29, runs/excerpts/signoff26.txt and
 runs/excerpts/release04.txt those of release 1.3. The handoff/ views are
-those of runs/signoff28; those of release 1.3 are at commit d74e73e.
+those of runs/signoff29; those of release 1.3 are at commit d74e73e.
 
 ## Metal-only ECO rehearsal
 
-![Spare groups (green) and the row of revision cells (yellow) on the placed block of runs/signoff28](runs/figures/spare_groups.png)
+![Spare groups (green) and the row of revision cells (yellow) on the placed block of runs/signoff29](runs/figures/spare_groups.png)
 
 The metal-only ECO stage is rehearsed on every layout with the change in
 eco/rehearsal, which is **not released**: layer revision 0x00 to 0x01, and
 a new STATE bit 3 that reads 1 while the output port holds a beat that is
-not taken. Its change file names the cells and nets of the head's netlist.
-On the layout of runs/signoff28 the change uses 11 spare cells in five
-groups and the HI pin of one revision cell, routes 24 nets and one
-untouched net again (layer_revision[3], after router markers beside
-revision bit 0), answers an antenna with a spare diode, and adds, removes
-or moves no instance. Its own configuration, signoff/eco_rehearsal.toml,
-ended in SIGNOFF PASS with 30 checks passed, among them equivalence
-against the patched RTL's synthesis, the patched bench at gate level and
-its frozen table (base layers, pins, outline and clock tree of the
-layout); setup moved by under 1 ps. Of the project checks on the result,
-clock_routing and scan_shift pass and clock_transition fails on the base
-layout's own pin (runs/eco03).
+not taken. Its change file names the cells and nets of the release 1.4 netlist.
+On the layout of runs/signoff29 the change uses 11 spare cells in five
+groups and the HI pin of one revision cell, routes 23 nets and two
+untouched nets again (layer_revision[1] and [4], after router markers
+beside revision bit 0), answers an antenna with a spare diode, and adds,
+removes or moves no instance. Its own configuration,
+signoff/eco_rehearsal.toml, ended in SIGNOFF PASS with 30 checks passed,
+among them equivalence against the patched RTL's synthesis, the patched
+bench at gate level and its frozen table (base layers, pins, outline and
+clock tree of the layout); setup moved by under 1 ps. The project checks
+on the result (clock_routing, clock_transition, scan_shift) pass
+(runs/eco04). On the layout of runs/signoff28 the same change file passed
+its sign-off, but its clock_transition check failed on that layout's own
+pin (runs/eco03).
 
 On the layout of release 1.3 (runs/signoff26) the change, with the change
 file of commit d74e73e, used 9 spare cells in four groups, routed 22 nets
@@ -115,26 +111,26 @@ Every release is named by its commit. The repository carries no tags.
 | 1.2 | ee7a932 | runs/signoff22 | runs/release03 | SIGNOFF PASS; every own check passes; signed off |
 | 1.3 | d74e73e | runs/signoff26 | runs/release04 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
 
-The head, which mends the register port fault of release 1.3 (design
-review P1), has no release, since its layout run (runs/signoff28) misses
-the clock-net transition on one pin.
+| 1.4 | this commit | runs/signoff29 | runs/release05 (to follow) | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS |
 
-Release 1.3 is commit d74e73e (runs/release04). A fresh clone of commit
-e78db8b with an empty build folder ran the flow to the hand-off views,
-took those views into its handoff/, and ran `make signoff`
-(runs/signoff26); before the sign-off the clone was moved to 29a2406,
-which empties signoff/pending and changes only documents. Commit d74e73e
-adds that run's hand-off views and runs/signoff.csv and differs from
-e78db8b only in documents, run records, views, csv and the empty pending
-file; with the clone moved to it, make rebuilt no stage, and `signoff run
-signoff/addax_ldpc.toml --release` on the same build ended in SIGNOFF
-PASS with 31 checks passed, record and rebuilt included. Every check of
-the sign-off command and every project check passes on it, and the
-rehearsal ECO's own configuration passes on its layout; timing and IR
-figures that involve the SRAMs rest on their typical-only models and are
-estimates. The release run was not a second clean checkout of d74e73e.
-Release 1.2, commit ee7a932 (runs/release03), had no spare cells and no
-REVISION register.
+Release 1.4 is the commit that carries this README. It mends the register
+port fault of release 1.3 (design review P1). A fresh clone of commit
+9f4ca0d with an empty build folder ran the flow to the hand-off views,
+was moved to 9e96b7e (specification and README only), took those views
+into its handoff/ and ran `make signoff` (runs/signoff29). The release
+commit adds that run's hand-off views, runs/signoff.csv and records and
+empties signoff/pending; it differs from 9f4ca0d only in documents, run
+records, views, csv and the pending file, none of which is an input of a
+flow stage. The release run, `signoff run signoff/addax_ldpc.toml
+--release` on the same build with the clone moved to this commit, follows
+it. Timing and IR figures that involve the SRAMs rest on their
+typical-only models and are estimates.
+
+Release 1.3 is commit d74e73e (runs/release04), from a fresh clone of
+commit e78db8b moved to 29a2406 before its sign-off (runs/signoff26); the
+release run on the same build ended in SIGNOFF PASS with 31 checks passed,
+record and rebuilt included. Release 1.2, commit ee7a932 (runs/release03),
+had no spare cells and no REVISION register.
 
 ## RTL freeze
 
@@ -193,28 +189,29 @@ and the frame and iteration intervals stayed at 10,924 and 517 cycles.
 
 ## Known misses
 
-The head's layout (runs/signoff28) misses one target with a limit, and
-release 1.3 misses none but carries a functional fault:
+Release 1.4 (runs/signoff29) misses no target with a limit. Release 1.3
+carries a functional fault, and a few weaknesses stay open:
 
-- Clock-net transition on runs/signoff28: clk1 of snap1 (port 1, unused,
-  csb1 tied high) sees 0.505 ns at ss against 0.40 ns. The clock stage
-  hangs it on a clkbuf_16 beside the nearest free leaf buffer, 743 um of
-  routed wire away; the met4 run ends on the pin's small gate area (the
-  run-time LEF's 0.06 um2), so the routing stage gave the net 33 diodes and
-  the first ECO round 88 more. Release 1.3 had 0.364 ns on the same pin.
-  No fix has been tried; the row stands in signoff/pending.
 - Release 1.3 can return a read that mixes the value read and the reset
   value when core_rst_n asserts after the cfg side has caught the
-  acknowledge (design review P1). The head mends it.
-- Clock tree against the plan: insertion delay 3.693 to 4.385 ns at ss
-  against about 3 ns, and 0.507 ns of skew between registers that
-  exchange data against 0.3 ns (runs/signoff28; 0.325 ns in
+  acknowledge (design review P1). Release 1.4 mends it.
+- Clock tree against the plan: insertion delay 3.720 to 4.384 ns at ss
+  against about 3 ns, and 0.505 ns of skew between registers that
+  exchange data against 0.3 ns (runs/signoff29; 0.325 ns in
   runs/signoff26). Neither has a limit of its own.
-- Small margin: hold at ff +23 ps (runs/signoff28).
-- The first ECO round of runs/signoff28 routed two nets in the cstate
-  strip that it had buffered into routes three times their boxes
-  (616 to 2,101 um), and ended with more transition misses than it began
-  with (268 to 308 at ss); the later rounds cleared them by buffering.
+- Small margin: hold at ff +24 ps (runs/signoff29).
+- The unused port-1 clock pins of chbuf0 and chbuf1 have no row within
+  250 um, so they keep a single buffer and about 700 um of wire on a pin
+  of 0.06 um2 of gate area. In runs/signoff29 they need no diode and see
+  0.299 and 0.283 ns at ss, but the flow does not keep the antenna repair
+  off them, which put 121 diodes on the same kind of net of snap1 in
+  runs/signoff28 (0.505 ns).
+- The first ECO round can make its own routing worse: in runs/signoff28 it
+  routed two buffered nets in the cstate strip three times their boxes and
+  ended with more transition misses than it began with (268 to 308 at
+  ss); in runs/signoff29 it ended with three met1 shorts, was run again
+  with the held net that they named, and left one setup path at -3 ps.
+  The later rounds cleared both.
 - Global routing can send a net from the cstate strip round a cstate
   macro (runs/signoff16, runs/signoff18, runs/signoff25). The ECO rounds
   now route such a net again when it lies on a setup path below 0.1 ns;
@@ -225,19 +222,19 @@ release 1.3 misses none but carries a functional fault:
   needs a flop there routes farther.
 - The nets of the other revision bits pass over the cell of revision bit 0
   on met1, so a metal change that sets bit 0 leaves shorts that the ECO
-  stage answers by routing those nets again (runs/eco03).
+  stage answers by routing those nets again (runs/eco03, runs/eco04).
 - An ECO round whose detailed route leaves markers is run again with the
   marked nets routed from global routing on (flow/eco_round.sh); releasing
   a held net for detailed routing alone stops the router on DRT-0218
   (runs/signoff20).
 - Spare-cell use has been rehearsed only on eco/rehearsal (runs/eco01 to
-  runs/eco03). Its path that routes an untouched net again has run on
-  router markers (runs/eco03) but never on DRT-1231, and one 800 um net
+  runs/eco04). Its path that routes an untouched net again has run on
+  router markers (runs/eco03, runs/eco04) but never on DRT-1231, and one 800 um net
   into a mux input kept a met4 antenna violation with two spare diodes on
   it in a trial.
 - The dont_touch nets are freed around every antenna repair of the flow
   (ODB-0373 in runs/signoff24), so a revision or spare net can take a
-  diode; in runs/signoff28 layer_revision[0] carries one.
+  diode; in runs/signoff29 layer_revision[0] and [2] carry one each.
 - Write-only macro ports take the nearest free leaf, not a leaf of their
   write registers; a vote three cells back gave clock pins up to 1.45 ns
   (runs/signoff21, design review E1).
@@ -245,8 +242,8 @@ release 1.3 misses none but carries a functional fault:
   rounds never touch clock nets and fail on any change to a trunk cell
   (design review D8).
 - A driver resized by the last ECO round raises the load on its own input
-  nets with no round after it (design review E4); in runs/signoff28 the
-  last round resized four.
+  nets with no round after it (design review E4); in runs/signoff29 the
+  last round resized two.
 - The flow's timer leaves an SRAM read pin out of its capacitance
   violator list (runs/signoff14), so the flow reads the full pin list
   instead; the cause in the timer was not traced.
@@ -259,9 +256,9 @@ release 1.3 misses none but carries a functional fault:
 
 The full RTL with LANES = 16 synthesizes to 31,724 standard cells and the
 ten macros, of which the sign-off's size check counts 29,384 as logic
-(runs/signoff28). LANES = 8 would halve the check lanes and move the count
+(runs/signoff29). LANES = 8 would halve the check lanes and move the count
 further from the planned 36,000, so LANES stays 16. The layout of
-runs/signoff28 holds 495,127 um2 of standard cells, antenna diodes and 270
+runs/signoff29 holds 494,637 um2 of standard cells, antenna diodes and 296
 ECO buffers included, besides the taps and the fill, of which 9,098 um2
 are the 1,104 cells of the 69 spare groups. Release 1.3 (runs/signoff26)
 held 487,086 um2.
