@@ -13,10 +13,12 @@ ff).
 
 ## Status
 
-Release 1.4 (runs/signoff29) is **signed off**: a clean checkout of its
-flow ended in SIGNOFF PASS with 30 checks passed, every project check
-passes, and signoff/pending is empty. It mends a fault of the register
-port that release 1.3 has (design review P1): a core reset could load
+Release 1.4, commit 0b639dc (runs/signoff29, runs/release05), is **signed
+off**: a clean checkout of its flow ended in SIGNOFF PASS with 30 checks
+passed, every project check passes, signoff/pending is empty, and the
+release run passed with 31 checks. The head differs from it only in
+records and documents. Release 1.4 mends a fault of the register port
+that release 1.3 has (design review P1): a core reset could load
 read_data from counters being cleared while the cfg side completed a
 read, and a cfg reset could load the held request. Every load enable of a
 flop without reset that the other clock captures is now formed from flops
@@ -111,20 +113,23 @@ Every release is named by its commit. The repository carries no tags.
 | 1.2 | ee7a932 | runs/signoff22 | runs/release03 | SIGNOFF PASS; every own check passes; signed off |
 | 1.3 | d74e73e | runs/signoff26 | runs/release04 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
 
-| 1.4 | this commit | runs/signoff29 | runs/release05 (to follow) | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS |
+| 1.4 | 0b639dc | runs/signoff29 | runs/release05 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
 
-Release 1.4 is the commit that carries this README. It mends the register
+Release 1.4 is commit 0b639dc (runs/release05). It mends the register
 port fault of release 1.3 (design review P1). A fresh clone of commit
 9f4ca0d with an empty build folder ran the flow to the hand-off views,
 was moved to 9e96b7e (specification and README only), took those views
-into its handoff/ and ran `make signoff` (runs/signoff29). The release
-commit adds that run's hand-off views, runs/signoff.csv and records and
-empties signoff/pending; it differs from 9f4ca0d only in documents, run
-records, views, csv and the pending file, none of which is an input of a
-flow stage. The release run, `signoff run signoff/addax_ldpc.toml
---release` on the same build with the clone moved to this commit, follows
-it. Timing and IR figures that involve the SRAMs rest on their
-typical-only models and are estimates.
+into its handoff/ and ran `make signoff` (runs/signoff29). Commit 0b639dc
+adds that run's hand-off views, runs/signoff.csv and records and empties
+signoff/pending; it differs from 9f4ca0d only in documents, run records,
+views, csv and the pending file. With the clone moved to it, make rebuilt
+no stage, and `signoff run signoff/addax_ldpc.toml --release` on the same
+build ended in SIGNOFF PASS with 31 checks passed, record and rebuilt
+included. Every check of the sign-off command and every project check
+passes on it, and the rehearsal ECO's own configuration passes on its
+layout; timing and IR figures that involve the SRAMs rest on their
+typical-only models and are estimates. The release run was not a second
+clean checkout of 0b639dc.
 
 Release 1.3 is commit d74e73e (runs/release04), from a fresh clone of
 commit e78db8b moved to 29a2406 before its sign-off (runs/signoff26); the
