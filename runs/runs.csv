@@ -94,3 +94,4 @@ eco03t,trial of the new rehearsal change file on the runs/signoff27 routed datab
 signoff29,make signoff from a clean checkout of 9f4ca0d at eight threads (second clkbuf_16 at the row nearest an unused port's clock pin); clone moved to 9e96b7e (specification and README) before the sign-off (SIGNOFF PASS 30 passed; every own check passes; clock_transition worst 0.340 ns; snap1 clk1 0.505 to 0.078 ns; first ECO round run again after three met1 markers),0.253,0.000,0.024,0,0,494637
 eco04,make eco-signoff of eco/rehearsal on the runs/signoff29 layout (change file of runs/eco03 unchanged; 11 spare cells; 23 nets; 2 untouched nets routed again after markers; 1 spare diode; ECO METAL PASS; SIGNOFF PASS 30 passed with frozen and equiv; eco-signoff PASS),0.253,0.000,0.024,0,0,494637
 release05,release 1.4: signoff run --release at 0b639dc on the build of runs/signoff29 (clean checkout of 9f4ca0d; make rebuilt no stage; SIGNOFF PASS 31 passed with record 17 of 17 and rebuilt 3 of 3; every own check passes),0.253,0.000,0.024,0,0,494637
+signoff29t,trial of the 9f4ca0d clock stage from the runs/signoff28 placed database (4_3) through global routing at eight threads (243 trunk nets; trunk stage checks pass; the two new trunks 673 and 686 um with no diode; global-route estimate setup +0.16 ns and hold +0.05 ns as in runs/signoff28; led to the clean run),0.16,,0.05,0,,

@@ -32,9 +32,10 @@ and the two pins that have no row within reach::
      buffer core_clk_macro_8 beside clkbuf_leaf_237_clknet_core_clk_tap_lane
      buffer core_clk_macro_pin_8 35 um from the pin
 
-The trunk rule went from 241 to 243 nets. A trial from the placed database of runs/signoff28 showed
-the trunk stage's checks passing and no diode on either new net after
-global routing before the clean run started.
+The trunk rule went from 241 to 243 nets. A trial from the placed database of runs/signoff28 (runs.csv row
+signoff29t) showed the trunk stage's checks passing, no diode on either
+new net and no overflow after global routing, with the same global-route
+slack as runs/signoff28, before the clean run started.
 
 Run
 ===
