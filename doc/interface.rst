@@ -163,7 +163,11 @@ Index Name             Access Reset      Content
 0x02  STATE            RO     0x00000000 [0] a frame is being decoded or
                                          output, from the take of its
                                          channel buffer until its status
-                                         beat transfers,
+                                         beat is loaded into the output
+                                         registers (a stalled output can
+                                         still hold the frame's last data
+                                         beat and its status beat after
+                                         bit 0 falls),
                                          [1] the search is active,
                                          [2] both channel buffers are full
 0x03  FRAMES_RECEIVED  RW     0x00000000 frames ended by llr_last

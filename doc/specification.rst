@@ -99,8 +99,8 @@ define every value.
 * Check messages R have a magnitude of 0 to 31 and a sign. The update is plain
   min-sum, with no offset or scaling.
 
-For each check of a layer and each edge e in table order the lane computes the
-following.
+For each check of a layer and each edge e in the order of section 2.2 the lane
+computes the following.
 
 =========== =========================================================
 Quantity    Definition
@@ -319,9 +319,9 @@ per failing frame.
   410 to 441 of the frame's channel buffer.
 * Candidates come from the first 16 unsatisfied checks of the parent: every
   variable that joins two or more of them, in order of first appearance, the
-  checks taken in check-number order and each check's edges in table order,
-  sorted by ascending posterior magnitude with ties kept in that order. At most eight
-  are kept, each with its hard decision.
+  checks taken in check-number order and each check's edges in the order of
+  section 2.2, sorted by ascending posterior magnitude with ties kept in that
+  order. At most eight are kept, each with its hard decision.
 * A hypothesis restores its parent's restore point: the channel buffer for
   depth 1 (column 4 as zero), snap0 for depth 2 and snap1 for depth 3. Its
   candidate is written as +31 if the recorded decision is 1 and -31 otherwise,
@@ -636,7 +636,7 @@ Decoding run of N iterations     517 N + 14    layer engine unit bench
 Output with CRC check            147 cycles    frame engine unit bench
 Candidate selection, 16 checks   509 cycles    frame engine unit bench
 Frame interval, 20 iterations    10,924 cycles bench run workload
-One hypothesis                   3,502 to      sum of the figures above
+One hypothesis                   at most       sum of the figures above
                                  4,631 cycles
 Exhausted search, 16 hypotheses  at most       sum of the figures above
                                  73,892 cycles
@@ -644,12 +644,15 @@ Synthesis, LANES = 16            31,909 cells  flow synthesis, macros included
 ================================ ============= ==================================
 
 A hypothesis takes a restore (415 cycles from the channel buffer at depth 1,
-517 from a snapshot deeper), a five-iteration run of 2,599 cycles and a
-syndrome pass of 488. A kept hypothesis at depth 1 or 2 adds its save and its
-candidate selection, 1,027 cycles. The longest exhausted search has two kept
-hypotheses at depth 1 and fourteen at depth 2, and takes 73,892 cycles from
-the first restore to the end of the sixteenth hypothesis. The root's candidate
-selection, the save of its decisions and the unload come on top.
+517 from a snapshot deeper), a decoding run of at most five iterations (2,599
+cycles for five) and a syndrome pass of 488. A hypothesis proven before its
+fifth iteration stops early. One that reaches a codeword adds its CRC check, a
+proven one with no syndrome pass. A kept hypothesis at depth 1 or 2 adds its
+save and its candidate selection, 1,027 cycles. The longest exhausted search
+has two kept hypotheses at depth 1 and fourteen at depth 2, and takes 73,892
+cycles from the first restore to the end of the sixteenth hypothesis. The
+root's candidate selection, the save of its decisions and the unload come on
+top.
 
 The frame interval leaves 1,076 cycles of margin against 12,000. A failing
 frame whose last iteration is not proven adds one syndrome pass of 488 cycles,

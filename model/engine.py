@@ -51,7 +51,7 @@ class Engine:
         self.post[:, ident // LANES, ident % LANES] = value
 
     def edge_variables(self, position, lane):
-        """Posterior IDs of the edges of one check, in table order."""
+        """Posterior IDs of the edges of one check, in edge-slot order."""
         return [int(w * LANES + c) for w, c in zip(self.word_index[position][:, lane], self.lane_index[position][:, lane])]
 
     # ------------------------------------------------------------------------

@@ -112,7 +112,6 @@ Every release is named by its commit. The repository carries no tags.
 | 1.1 | e92c403 | runs/signoff14 | runs/release02 | SIGNOFF PASS; clock routing and clock transition scripts fail; not signed off |
 | 1.2 | ee7a932 | runs/signoff22 | runs/release03 | SIGNOFF PASS; every own check passes; signed off |
 | 1.3 | d74e73e | runs/signoff26 | runs/release04 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
-
 | 1.4 | 0b639dc | runs/signoff29 | runs/release05 | SIGNOFF PASS; every own check passes; rehearsal ECO SIGNOFF PASS; signed off |
 
 Release 1.4 is commit 0b639dc (runs/release05). It mends the register
