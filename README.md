@@ -17,7 +17,7 @@ Release 1.4, commit 0b639dc (runs/signoff29, runs/release05), is **signed
 off**: a clean checkout of its flow ended in SIGNOFF PASS with 30 checks
 passed, every project check passes, signoff/pending is empty, and the
 release run passed with 31 checks. The head differs from it only in
-records and documents. Release 1.4 mends a fault of the register port
+records, documents and one docstring of the reference model. Release 1.4 mends a fault of the register port
 that release 1.3 has (design review P1): a core reset could load
 read_data from counters being cleared while the cfg side completed a
 read, and a cfg reset could load the held request. Every load enable of a
